@@ -49,8 +49,8 @@ set row_height 0.270
 set site_width 0.054
 set engine_utilization 0.62
 set engine_core_margin 1.080
-set slice_core_width 245.0
-set slice_core_height 245.0
+set slice_core_width 240.1
+set slice_core_height 236.4
 set slice_core_margin 2.160
 
 # Macro array of the slice
@@ -90,10 +90,13 @@ set slice_m8_width 2.0
 set slice_m9_width 3.6
 set slice_m9_spacing 1.0
 set slice_m9_pitch 12.5
+set slice_m9_columns 3
+set slice_m9_column_width 0.50
+set slice_m9_column_pitch 1.52
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_pad 16.0
-set cut_pitch_m6_m9 {0.34 0.114}
+set cut_pitch_m6_m9 {0.114 0.114}
 set cut_pitch_m8_m9 0.114
 
 # M7 reservation for the chip's port buses

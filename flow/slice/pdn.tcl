@@ -30,8 +30,18 @@ add_pdn_stripe -grid core -layer M5 -width $slice_m5_width -spacing $slice_m5_sp
   -pitch $slice_m5_pitch -offset [expr {$slice_m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $slice_m6_width -spacing $m6_spacing \
   -pitch $slice_m6_pitch -offset $m6_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $slice_m9_width -spacing $slice_m9_spacing \
-  -pitch $slice_m9_pitch -offset $m9_offset -starts_with POWER
+
+# Lay each M9 strap of this pass as narrow columns
+# A stack's M7 pad is as wide as the M9 strap above it, and the deck allows M7 no wider
+# than 0.64 um, so each crossing gets one narrow stack a column. The grid builder drops
+# a column that comes within 1.0 um of another, even of its own net.
+foreach net {VDD VSS} strap_offset [list $m9_offset [expr {$m9_offset + $slice_m9_width + $slice_m9_spacing}]] {
+  for {set column 0} {$column < $slice_m9_columns} {incr column} {
+    set column_offset [expr {$strap_offset + ($column - ($slice_m9_columns - 1) / 2.0) * $slice_m9_column_pitch}]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $slice_m9_column_width \
+      -pitch $slice_m9_pitch -offset $column_offset
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -46,6 +56,45 @@ define_pdn_grid -name engine -macro -cells $engine_master -voltage_domains CORE
 add_pdn_connect -grid engine -layers {M5 M6}
 
 pdngen
+
+# Widen each group of M9 columns into the whole strap
+# The grid builder lays no strap over another one's vias, so the whole straps are drawn
+# here, and the second pass finds them in place.
+set block [ord::get_db_block]
+set m9_layer [[ord::get_db_tech] findLayer M9]
+set strap_dbu [ord::microns_to_dbu $slice_m9_width]
+foreach net_name {VDD VSS} {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set columns {}
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [$wire getTechLayer] eq $m9_layer} {
+      lappend columns [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] $wire]
+    }
+  }
+  set groups {}
+  foreach column [lsort -integer -index 0 $columns] {
+    lassign $column left bottom right top
+    if {[llength $groups] > 0 && $left - [lindex $groups end 0] < $strap_dbu} {
+      lset groups end 2 $right
+      lset groups end 4 [expr {[lindex $groups end 4] + 1}]
+    } else {
+      lappend groups [list $left $bottom $right $top 1]
+    }
+  }
+  foreach column $columns {
+    odb::dbSBox_destroy [lindex $column 4]
+  }
+  foreach group $groups {
+    lassign $group left bottom right top count
+    if {$count != $slice_m9_columns} {
+      error "pdn: $count M9 columns of $net_name at x = [ord::dbu_to_microns $left], not $slice_m9_columns"
+    }
+    set centre [expr {($left + $right) / 2}]
+    odb::dbSBox_create $swire $m9_layer [expr {$centre - $strap_dbu / 2}] $bottom \
+      [expr {$centre + $strap_dbu / 2}] $top STRIPE
+  }
+  puts "pdn: [llength $columns] M9 columns of $net_name widened into [llength $groups] straps"
+}
 
 # Lay the M8 straps on the M6 straps of their net and join them to M9
 # The grid builder makes no M6 to M9 stack under an M8 strap, so M8 is added in a
@@ -66,7 +115,6 @@ check_power_grid -net VSS
 # Write the bumps as sign-off feed points
 # Each pad feeds every M9 strap of its net that lies under it, at the bump centre and
 # three eighths of the pad above and below it.
-set block [ord::get_db_block]
 set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
 for {set column 0} {$bump_offset + $column * $bump_pitch < $core_right} {incr column} {
