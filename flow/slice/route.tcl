@@ -18,7 +18,9 @@ set_routing_layers -signal $slice_signal_layers -clock $clock_layers_slice
 # Where a core strap on M5 ends just under an engine pin on the same track, with its via to
 # the M6 strap along the engine's edge, the pin cannot be reached (a short to VDD at the
 # scan_en pin of g_engine[4]). Such a strap end is cut back below the pin, together with
-# the vias in the cut part. The strap keeps its rail vias and its other M6 vias.
+# the vias and via pads in the cut part. The strap keeps its rail vias and its other M6
+# vias, the rails keep their M1 to M2 vias, which run along a whole row, and the mesh
+# keeps its stacks.
 set block [ord::get_db_block]
 set strap_layer [[ord::get_db_tech] findLayer M5]
 set pin_clearance [ord::microns_to_dbu 0.6]
@@ -48,9 +50,17 @@ foreach inst [$block getInsts] {
             continue
           }
           if {[$box isVia]} {
-            lappend vias $box
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+              set via [$box getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] in {M2 M3 M4 M5}} {
+              lappend vias $box
+            }
           } elseif {[$box getTechLayer] eq $strap_layer} {
             lappend straps $box
+          } elseif {[[$box getTechLayer] getName] in {M3 M4}} {
+            lappend vias $box
           }
         }
         foreach strap $straps {
