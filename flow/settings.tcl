@@ -83,7 +83,7 @@ set engine_m5_spacing 0.072
 set engine_m5_pitch 2.976
 set slice_m5_width 0.12
 set slice_m5_spacing 0.072
-set slice_m5_pitch 2.7
+set slice_m5_pitch 2.25
 set slice_m6_width 0.544
 set slice_m6_pitch 6.25
 set slice_m8_width 2.0
