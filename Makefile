@@ -95,6 +95,7 @@ help:
 	@echo "Targets: tools model bench synth-engine synth-slice"
 	@echo "         floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL finish-LEVEL abstract-engine"
 	@echo "         layout early check-floorplan equivalence cells own-checks flat-timing ci signoff handoff pictures"
+	@echo "         mutant-proofs mutant-proofs-open"
 
 # Tool versions
 .PHONY: tools
@@ -293,6 +294,28 @@ own-checks-cases: own-simulation-cases
 	@$(call expect_exit,$(PYTHON) scripts/check_flow_slack.py tests/cases/flow_slack/negative_setup.summary --design qlb_engine --pending /dev/null,1,flow_slack_negative)
 	@$(call expect_exit,$(PYTHON) scripts/check_flow_slack.py tests/cases/flow_slack/garbled.summary --design qlb_engine --pending /dev/null,2,flow_slack_garbled)
 
+# Proofs that surviving mutants change no output
+# Each proof pairs the original unit with the mutated copy and must pass; its twin with a real
+# fault added must fail. The intake's key-load proof found a counterexample and stays a listed
+# miss (doc/verification.rst, "Surviving mutants"): it runs on its own target, outside CI,
+# because it takes about 25 minutes and fails.
+MUTANT_PROOFS := m27_tap_bypass m29_decision_count m90_sram_read_q m99_sram_rdata m101_sram_rdata
+MUTANT_PROOFS_OPEN := m102_intake_key_load
+
+.PHONY: mutant-proofs mutant-proofs-open
+mutant-proofs:
+	@failed=""; for proof in $(MUTANT_PROOFS); do \
+	  bash tests/mutants/run_proof.sh $$proof $(BUILD)/mutant_proofs || failed="$$failed $$proof"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs: failed:$$failed"; exit 1; fi; \
+	echo "mutant proofs: $(words $(MUTANT_PROOFS)) of $(words $(MUTANT_PROOFS)) as expected"
+
+mutant-proofs-open:
+	@failed=""; for proof in $(MUTANT_PROOFS_OPEN); do \
+	  bash tests/mutants/run_proof.sh $$proof $(BUILD)/mutant_proofs || failed="$$failed $$proof"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs: failed:$$failed"; exit 1; fi
+
 # Flat timing of the slice with its engines
 # Setup at SS and hold at FF, each corner in a session of its own, against each level's own figure.
 FLAT_CORNERS := SS FF
@@ -341,7 +364,7 @@ layout: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(
 
 # Continuous integration
 # Every step runs even after one fails, so that a run reports all that fails.
-CI_STEPS := bench synth layout flow-slack early check-floorplan equivalence cells own-checks own-checks-cases
+CI_STEPS := bench synth layout flow-slack early check-floorplan equivalence cells own-checks own-checks-cases mutant-proofs
 
 .PHONY: ci
 ci:

@@ -214,6 +214,43 @@ Adding a directed case
 
 Put the case file in ``tests/cases/`` in the format of the affinity model notes (section Case format) and add its file name to ``tests/cases/affinity_cases.lst``. The ``affinity_cases`` run reads the list and every case on it from the repository root, so sign-off must be given ``tests/cases`` as bench data. A line that the bench cannot parse fails the run.
 
+Surviving mutants
+-----------------
+
+The sign-off mutant run of the slice leaves the seven mutants below alive against the bench. Five have a proof; two are open. A proof pairs the original unit with the mutated copy in a miter and must pass by induction; its twin task, with a real fault added to the mutated copy, must fail. ``make mutant-proofs`` runs the five closed proofs and their twins in CI (``tests/mutants/``); ``make mutant-proofs-open`` runs the one that does not close. 
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 44 20
+
+   * - Mutant
+     - Change
+     - Why no port differs
+     - Status
+   * - 24
+     - intake: ``drain_wait`` left out of ``config_quiet``
+     - Not settled. The two-cycle wait is there so that a migration accepted at the configuration's acceptance edge reaches the affinity queue before its idle flag is trusted. The bench offers migrations at that edge and the edges after it, and still does not kill the mutant, so either ``affinity_idle`` or ``migration_valid`` already covers those cycles or the runs miss the case. Neither was shown.
+     - open, a listed miss
+   * - 27
+     - TAP: BYPASS register loaded in Select-DR-Scan instead of Capture-DR
+     - Every path from Select-DR-Scan to Shift-DR passes Capture-DR, which loads the register again, and the register is read only in Shift-DR.
+     - proved (``m27_tap_bypass``)
+   * - 29
+     - decision queue: the count's top bit dropped from the next count
+     - The count never passes 15 while at most 16 accepted descriptors wait for their decision (Interface specification, Rate and latency). The proof assumes that bound, and the bench checks it at the ports in every run.
+     - proved under the bound (``m29_decision_count``)
+   * - 90
+     - memory wrapper: read flag set on writes too
+     - The read data register is used only in the cycle after a read. The proof compares the ports in those cycles and the macro pins in every cycle.
+     - proved (``m90_sram_read_q``)
+   * - 99, 101
+     - memory wrapper: read data register enabled in every cycle
+     - As for 90: outside the cycle after a read the register's value is not used.
+     - proved (``m99_sram_rdata``, ``m101_sram_rdata``)
+   * - 102
+     - intake: ``key_load`` held through reset instead of cleared
+     - Not settled. The proof found a counterexample 32 cycles after reset, with ``port_rst_n`` falling, in which the key store's ``step`` and ``round`` counters differ between the copies. That breaks one of the internal relations that the miter asserts for induction, not a port comparison, so the proof is undecided: either the relation is too strong or the mutant can be seen. A bench run with a reset in the cycle of a key load would settle it and is not written yet.
+     - open, a listed miss
+
 Not covered
 -----------
 
