@@ -217,7 +217,8 @@ Put the case file in ``tests/cases/`` in the format of the affinity model notes 
 Surviving mutants
 -----------------
 
-The sign-off mutant run of the slice leaves the seven mutants below alive against the bench. Five have a proof; two are open. A proof pairs the original unit with the mutated copy in a miter and must pass by induction; its twin task, with a real fault added to the mutated copy, must fail. ``make mutant-proofs`` runs the five closed proofs and their twins in CI (``tests/mutants/``); ``make mutant-proofs-open`` runs the one that does not close. 
+The sign-off mutant run of the slice leaves the seven mutants below alive against the bench. Five have a proof; two are open. A proof pairs the original unit with the mutated copy in a miter and must pass by induction; its twin task, with a real fault added to the mutated copy, must fail. ``make mutant-proofs`` runs the five closed proofs and their twins in CI (``tests/mutants/``); ``make mutant-proofs-open`` runs the proof of 102, which does not close; 24 has no proof.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 28 44 20
