@@ -1,7 +1,7 @@
 Fjordic-QLB floorplan
 =====================
 
-The slice is laid out in two levels. ``qlb_engine`` is a small square partition that holds one AES-128 decryption engine. ``qlb_slice`` holds the 24 SRAM macros in one array at the top of the core, the ``ENGINES`` copies of the engine in two rows below it, and the rest of the logic in strips to the west, the east and the south. This note derives the sizes and margins of both levels and tells you how to build and check them. The figures come from the first layout runs of each level. Where they rest on the slice synthesized with stand-ins for the affinity unit, this is said, and they are to be taken again at RTL freeze.
+The slice is laid out in two levels. ``qlb_engine`` is a small square partition that holds one AES-128 decryption engine. ``qlb_slice`` holds the 24 SRAM macros in one array at the top of the core, the ``ENGINES`` copies of the engine in two rows below it, and the rest of the logic in strips to the west, the east and the south. This note derives the sizes and margins of both levels and tells you how to build and check them. The outline of the slice was fixed at RTL freeze, from the placed area of the whole RTL. Figures that rest on the earlier slice synthesized with stand-ins for the affinity unit are marked as such.
 
 Engine
 ------
@@ -121,12 +121,32 @@ The core height is set by what stands in each column from south to north. The wi
    * - total
      - 32,103
 
-At 62% this total needs 51,780 um2, which at the least height of 236.4 um is a core 219 um wide. The affinity unit is still missing from that netlist, and it adds the hasher, the cache's compare and the migration queue, so the first floorplan keeps the plan's core of 245.0 x 244.89 um (die 249.318 x 249.210 um, aspect 1.00). On it the placed utilization of the stand-in netlist is 54.3%. You fix the outline at RTL freeze by setting ``CORE_WIDTH`` and ``CORE_HEIGHT`` from the same table, taken from the final synthesis. The height never goes below 236.4 um, and the aspect stays at most 1.2. With the whole RTL, the placed slice of commit 9098871 has 7,821 um2 of cells and 27,373 um2 of macros with their halos, 58.7% of the present core. At 62% that would be a core of 56,765 um2, for example 236.4 x 240.1 um, which is the outline to take at RTL freeze unless the RTL changes again.
+At 62% this total needs 51,780 um2, which at the least height of 236.4 um is a core 219 um wide. The affinity unit was still missing from that netlist, so the first floorplan kept the plan's core of 245.0 x 244.89 um, on which the stand-in netlist placed at 54.3%.
+
+The outline was fixed at RTL freeze from the placed slice of the whole RTL (commit 9098871), which held 7,821 um2 of cells and 27,373 um2 of macros and engines with their halos. At 62% this needs a core of 56,765 um2. The height is kept at its least value, 236.4 um, and the width follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline at RTL freeze
+     - Width
+     - Height
+     - Area
+   * - core (``CORE_WIDTH`` 240.1, ``CORE_HEIGHT`` 236.4, on the site and row grid)
+     - 240.084 um
+     - 236.520 um
+     - 56,785 um2
+   * - die (2.16 um margin on every side)
+     - 244.404 um
+     - 240.840 um
+     - 58,862 um2
+
+The aspect of the die is 1.015. On this outline the placed slice holds 7,787 um2 of cells, 61.9% of the core with the halos and engines counted (``make check-floorplan`` on the layout of commit 3291a59).
 
 SRAM array
 ~~~~~~~~~~
 
-The array is 151.76 um wide and 128.40 um high, centred in x and placed 4.32 um below the top of the core (x 48.78 to 200.54 um, y 112.32 to 240.72 um on the first floorplan). Each row holds four back-to-back pairs. The left macro of a pair is placed R0, so that its pins face west, and the right macro is mirrored about the Y axis (MY), so that its pins face east. The pin edges of neighbouring pairs therefore face each other across a 6 um channel, which holds both wrappers' read-data registers, BIST compare and hold buffers. With 0.54 um halos, 4.92 um of rows remain in each channel. Macros are never rotated.
+The array is 151.76 um wide and 128.40 um high, centred in x and placed 4.32 um below the top of the core (x 46.32 to 198.08 um, y 105.84 to 234.24 um). Each row holds four back-to-back pairs. The left macro of a pair is placed R0, so that its pins face west, and the right macro is mirrored about the Y axis (MY), so that its pins face east. The pin edges of neighbouring pairs therefore face each other across a 6 um channel, which holds both wrappers' read-data registers, BIST compare and hold buffers. With 0.54 um halos, 4.92 um of rows remain in each channel. Macros are never rotated.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +227,7 @@ Power grid
    * - M5
      - vertical straps, also over the macros, joined to their M4 supply pins
      - 0.12 um
-     - 2.7 um for each pair
+     - 2.25 um for each pair
    * - M6
      - horizontal straps, also over the engines, joined to their M5 supply pins
      - 0.544 um
@@ -225,17 +245,19 @@ Power grid
      - 3.6 um, 1.0 um apart
      - one pair every 12.5 um
 
-M6 joins the mesh through V6, V7 and V8 stacks wherever it crosses an M9 strap of its net outside the M7 bands. The grid builder makes no such stack where an M8 strap already covers the M6 strap, so M8 is laid in a second pass after the stacks. The stacks use a cut pitch of 0.34 x 0.114 um, which leaves 52 nm between V6 bars where the kit's rules ask for 45 nm. The M8 to M9 vias use 0.114 um. The memories draw most of the slice's power (about 6.5 W/mm2 over the array), which sets these widths. The derivation and the drop figures before and after are in the run record of the slice power grid.
+The rows in a channel between memory pairs are 4.86 um long and get their supply only from the M5 straps that lie wholly over them. At a pitch of 2.25 um every channel holds at least two straps of each net wherever the array lies. At 2.7 um the middle channel of the frozen outline held one VSS strap, and a clock buffer at the end of its rails dropped 14.2 mV (2.03%).
+
+M6 joins the mesh through V6, V7 and V8 stacks wherever it crosses an M9 strap of its net outside the M7 bands. The grid builder makes no such stack where an M8 strap already covers the M6 strap, so M8 is laid in a second pass after the stacks. The kit's deck allows M7 no wider than 0.64 um (rule M7.W.2), and a stack's M7 pads are as wide as the M9 strap above them. The first pass therefore lays each M9 strap as three 0.50 um columns 1.52 um apart and builds one stack under each column, with M7 pads 0.374 um wide. The columns are then drawn over by the whole 3.6 um strap. Each stack holds 4 x 5 cuts at a pitch of 0.114 um both ways, 60 a crossing, which leaves 82 nm between cuts where the rules ask for 45 nm. The M8 to M9 vias use 0.114 um. The memories draw most of the slice's power (about 6.5 W/mm2 over the array), which sets these widths. The derivation and the drop figures before and after are in the run record of the slice power grid.
 
 M7 reservation
 ~~~~~~~~~~~~~~
 
-A third of the M7 tracks is kept for the chip's port buses overhead. The floorplan writes vertical M7 routing obstructions over the full die height, centred half way between the mesh pairs, at x = 12.5 + 25k um. Their width is the number of tracks that a third of the die's tracks needs, shared among the bands and rounded up. On the first floorplan there are 10 bands, each 8.32 um (130 tracks) wide, and they hold 1,300 of the 3,896 M7 tracks (33.4%).
+A third of the M7 tracks is kept for the chip's port buses overhead. The floorplan writes vertical M7 routing obstructions over the full die height, centred half way between the mesh pairs, at x = 12.5 + 25k um. Their width is the number of tracks that a third of the die's tracks needs, shared among the bands and rounded up. On the frozen outline there are 10 bands, each 8.192 um (128 tracks) wide, and they hold 1,280 of the 3,819 M7 tracks (33.5%).
 
 Bumps
 ~~~~~
 
-The C4 bumps lie on a 50 um grid that starts 25 um from the die's origin, VDD where the column and row indices add up to an even number and VSS elsewhere. The first floorplan has 5 x 5 bumps, 13 on VDD and 12 on VSS. The floorplan stage writes them as sign-off feed points to ``power_sources.toml`` in the level's build folder, three points on the net's M9 strap under each pad (at the bump's centre and 6 um above and below it). You paste those lines into the ``[power]`` table of the slice's sign-off configuration.
+The C4 bumps lie on a 50 um grid that starts 25 um from the die's origin, VDD where the column and row indices add up to an even number and VSS elsewhere. The slice has 5 x 5 bumps, 13 on VDD and 12 on VSS. The floorplan stage writes them as sign-off feed points to ``power_sources.toml`` in the level's build folder, three points on the net's M9 strap under each pad (at the bump's centre and 6 um above and below it). You paste those lines into the ``[power]`` table of the slice's sign-off configuration.
 
 Building the layout
 -------------------
@@ -268,7 +290,7 @@ Each stage is one script in ``flow/engine`` or ``flow/slice``, run by the router
      - ``build/engine/views``
    * - ``CORE_WIDTH``, ``CORE_HEIGHT``
      - slice core in um
-     - 245.0 and 245.0
+     - 240.1 and 236.4
    * - ``ABSTRACT_SOURCE``
      - engine database from which the views are written
      - ``placed.odb`` in the build folder

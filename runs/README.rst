@@ -139,6 +139,50 @@ Each row is a run that decided something. Setup figures are the worst slack at S
      - 148 M7.W.2 (deck)
      - IR 1.69% / 1.77%
      - ``excerpts/qlb_slice_signoff.txt``
+   * - both levels by ``make layout`` from an empty build folder
+     - 3291a59
+     - both
+     - GDS
+     - engine +26.0, slice +43.3
+     - 0
+     - engine +14.0, slice +13.8
+     - slice 60 at global route, 21 after repair
+     - 0
+     - slice 61.9% placed (frozen outline)
+     - ``slice_power_grid.rst``
+   * - engine sign-off 3
+     - 3291a59
+     - engine
+     - SIGNOFF PASS, 26 checks
+     - +31.8
+     - 0
+     - +13.1
+     -
+     - 0 judged
+     - 821 um2
+     - ``excerpts/qlb_engine_signoff.txt``
+   * - slice sign-off 3
+     - 3291a59
+     - slice
+     - SIGNOFF FAIL (drc: the pending M7.W.2 row had nothing under it), 28 checks pass
+     - +48.7
+     - 0
+     - +13.6
+     -
+     - 0 judged
+     - IR 1.62% / 1.59%
+     - ``slice_power_grid.rst``
+   * - slice sign-off 4
+     - ebfcc61
+     - slice
+     - SIGNOFF PASS, 29 checks
+     - +48.7
+     - 0
+     - +13.6
+     -
+     - 0 judged
+     - IR 1.62% / 1.59%
+     - ``excerpts/qlb_slice_signoff.txt``
 
 ``signoff.csv`` holds the figures that the sign-off command records, and its ``record`` check holds later runs to them.
 

@@ -256,3 +256,73 @@ single split cuts      0                  217,620
 A stack that meets both would need V6 and V7 arrays no wider than 0.64 um in
 x with enough cuts under the wide M8 for its minimum-cut rule; two columns
 (10 cuts) met the deck but raised the drop estimate to 2.56%, over the limit.
+
+Stack columns
+-------------
+
+A stack meets rule M7.W.2 when the M9 strap above it is narrow, because its
+M7 pad takes the width of the crossing. The first grid pass now lays each
+3.6 um M9 strap as three 0.50 um columns, 1.52 um apart, and builds one M6 to
+M9 stack under each column, so that every crossing of an M6 strap holds three
+stacks. A script then removes the columns and draws the whole strap in their
+place, and the second pass lays M8 and joins it to M9 as before. The cut pitch
+of the stacks became 0.114 um both ways.
+
+Two behaviours of the grid builder shaped this. It dropped any column that
+came within 1.0 um of another one, of either net, which is the layer's widest
+spacing (0.68 um columns 0.78 um apart lost every second column), and it laid
+no M9 strap over existing stacks, so the whole straps cannot come from the
+second pass.
+
+Each stack has 4 x 5 cuts, 60 a crossing against 55 in the single array
+before, and M7 pads of 0.374 x 0.488 um (V6) and 0.374 x 0.510 um (V7). The
+grid layers M6 to M9 and V6 to V8 of a floorplan on the frozen outline were
+taken through the kit's deck as before:
+
+.. code-block:: text
+
+   before   M7.W.2   702   V6.M7.AUX.2  31,590   V7.M8.AUX.2  38,610
+   after    M7.W.2     0   V6.M7.AUX.2  20,250   V7.M8.AUX.2  40,500
+
+No other rule had a marker. The estimate, on the floorplan of the frozen outline
+with the instance power of the last sign-off run:
+
+=====================  ===============  ===============
+IR estimate            VDD              VSS
+=====================  ===============  ===============
+one array a crossing   13.2 mV, 1.89%   12.5 mV, 1.78%
+three columns          13.0 mV, 1.85%   12.2 mV, 1.75%
+=====================  ===============  ===============
+
+The first route of the new grid stopped at the route stage's supply check:
+534 cell pins in two rows were cut off VSS. The route stage pulls an M5 strap
+back from an engine pin above it (two straps under ``scan_out[2]`` of
+``g_engine[2]`` and ``g_engine[5]`` on this outline) and took every via in the
+cut part, among them the M1 to M2 via array, which runs the length of a row.
+The cut now takes only the M2 to M6 vias and the M3 and M4 pads, and both
+nets were whole on the clock-tree database. The layout then reached GDS with
+no router violation (commit cc1338d):
+
+.. code-block:: text
+
+   routing: 0 violations in build/slice/reports/route_repaired_drc.rpt
+   final: WNS 43.5 ps, TNS 0.0 ps, hold WNS 14.4 ps
+
+The sign-off run of that layout read 2.03% of VSS drop at (120.366,
+223.56 um), on a clock buffer at the end of the rails in the middle channel of
+the array, which held only one VSS M5 strap at a pitch of 2.7 um. At 2.25 um
+every channel holds two straps of each net (commit 3291a59). That layout,
+rebuilt from an empty build folder by ``make layout THREADS=4``, reached GDS
+with no router violation, and the whole sign-off of the slice on it
+(``excerpts/qlb_slice_signoff.txt``) read:
+
+.. code-block:: text
+
+   drop/VDD pass 1.6157 % (at most 2), 11.3 mV at g_sram[11].u_wrap.u_ram (110.842, 170.208)
+   drop/VSS pass 1.5904 % (at most 2), 11.1 mV at _058898_ (123.795, 214.38)
+   total pass 176.1 mW on the run test=workload, mode func, corner TT
+   deck pass ran 258 rules; markers in build/slice/signoff_record/drc/violations.txt
+
+No rule outside those that stock blocks break had a marker in the 125 windows
+that the deck ran on, so the pending row for M7.W.2 was removed (commit
+ebfcc61).

@@ -8,39 +8,43 @@ The picture shows the routed slice of the run in the table below: the 24 memorie
 
 ## Status
 
-The figures below come from commit 9098871: both levels built by `make synth layout`, the whole sign-off of each level run on that layout (excerpts in `runs/excerpts/`), and the project's own checks on the same build. The testbench figures are from the same runs. The mutant figures come from the CI run of commit 92b8080, whose bench (commit fe23dc9) added checks after the sign-off run.
+The figures below come from commit ebfcc61: both levels built from an empty build folder by `make layout THREADS=4` (no layout input differs from commit 3291a59), the whole sign-off of the engine and then of the slice run on that layout (excerpts in `runs/excerpts/`, records in `runs/README.rst`), and the project's own checks on the same build.
 
-**Signed off:** `qlb_engine`, SIGNOFF PASS (26 checks).
-**Not signed off:** `qlb_slice`, SIGNOFF FAIL on one check (DRC rule M7.W.2 on the grid's via stacks, listed in `signoff/pending`); the other 27 checks pass, mutants included once the newer bench is counted.
+**Signed off:** `qlb_engine`, SIGNOFF PASS (26 checks); `qlb_slice`, SIGNOFF PASS (29 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF). `signoff/pending` is empty.
+
+**RTL freeze** is declared at this commit. The outline is frozen with it: die 244.404 x 240.840 um (58,862 um2), core 240.084 x 236.520 um (56,785 um2), aspect 1.015, taken at 62% starting utilization with the SRAM halos and the engine partitions counted (derivation in `doc/floorplan.rst`, section Slice). A later RTL change needs a reason from a report, a review or a failing test, and is listed with it.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `clk` setup slack at SS, 5% OCV, 22 ps uncertainty, all five modes | at least 0 at 740.7 ps | slice +41.2 ps, engine +31.8 ps |
-| hold slack at FF (SS and TT too), 8 ps uncertainty | at least 0 | slice +14.1 ps, engine +13.1 ps |
-| flat timing of both levels' routed netlists and parasitics | agrees with each level within 10 ps | setup +26.0 ps at SS, hold +10.1 ps at FF (3.9 ps under the levels' own) |
+| `clk` setup slack at SS, 5% OCV, 22 ps uncertainty, all five modes | at least 0 at 740.7 ps | slice +48.7 ps, engine +31.8 ps |
+| hold slack at FF (SS and TT too), 8 ps uncertainty | at least 0 | slice +13.6 ps, engine +13.1 ps |
+| flat timing of both levels' routed netlists and parasitics | agrees with each level within 10 ps | setup +26.0 ps at SS, hold +13.8 ps at FF (gap 0.0 ps to the levels' own) |
+| clock tree of the top (own report, routed) | SRAMs, engines and flops on one `clk` tree | skew over flops, SRAM pins and engine flops 37.8 ps late (SS), 30.3 ps early (FF); mean insertion 265.0 ps late |
 | sustained lookup interval (six engines) | at most 4.0 cycles | 3.999 cycles |
 | decision latency without back-pressure | at most 32 cycles | 31 cycles |
 | BIST run on all 24 memories | under 50,000 cycles | 10,534 cycles, fault named by the status |
-| static IR drop, slice / engine | 2.0% / 0.4% | 1.69% VDD, 1.77% VSS at 175.7 mW / 0.24% |
-| SLVT share of all cells | at most 25% | 5.6% |
-| hold buffers | under 7% of cell area | 3.19% |
-| scan chains | 24, lengths within 2 flops | 24 chains of 403 to 404 flops, 30 lockup latches, shift simulated through every chain |
-| outline | aspect at most 1.2 | 249.3 x 249.2 um, 1.00 (first floorplan, not yet frozen) |
-| utilization with halos and engines | 62% starting | 58.7% placed on the 245 um first floorplan |
-| M7 tracks reserved | one third | 33.4% (10 bands) |
+| static IR drop, slice / engine | 2.0% / 0.4% | 1.62% VDD, 1.59% VSS at 176.1 mW, bumps as sources / 0.18% VDD, 0.18% VSS |
+| SLVT share of all cells | at most 25% | 7.2% |
+| hold buffers | under 7% of cell area | 2.90% slice, 1.39% engine |
+| scan chains | 24, lengths within 2 flops | 24 chains of 403 to 404 flops, 30 lockup latches, shift simulated through every chain of the routed netlist |
+| outline | aspect at most 1.2 | 244.404 x 240.840 um, 1.015 (frozen) |
+| utilization with halos and engines | 62% starting | 61.9% placed |
+| M7 tracks reserved | one third | 33.5% (10 bands of 128 tracks) |
 | signal layers | M1 to M7 (M1 to M5 in the engine) | M2 to M7, engine M2 to M5 |
-| DRC (kit deck) | no class beyond a stock block's | open: 148 M7.W.2 markers in the windows run |
+| DRC (kit deck) | no class of error beyond a stock block's | none judged in the 125 windows that the deck ran on |
+| equivalence of the routed netlists with the RTL | equivalent | EQUIVALENT at both levels (`make equivalence`) |
+| four-state reset simulation | no control output unknown after reset | 0 unknown samples |
 | coverage of RTL lines and branches | 90% | passes (sign-off coverage check) |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 |
-| size | about 80,000 cells | 86,816 synthesized, 101,110 placed (six engines; see `runs/engine_count.rst`) |
+| mutants caught | 85% of 30, 70% of 20 in control | passes (sign-off mutants check); seven survivors, five proved harmless |
+| size | about 80,000 cells | 86,605 cells in all levels (sign-off levels check) |
 
 Open items and what is not done yet:
 
-- DRC rule M7.W.2: the M7 pads of the M6-to-M9 stacks are as wide as the M9 straps. Split cuts removed them but broke the router's LEF rules, and narrower arrays cost too much IR margin (`runs/slice_power_grid.rst`).
-- The outline is still the first floorplan's 245 um core. It has not been frozen from 62% starting utilization, and the RTL is not frozen.
-- Not run yet: the power comparison of the functional workload with the BIST run, and hand-off views from a signed-off slice (`make handoff` ran on the layout of commit 9098871 and wrote every view, but that slice is not signed off). `make model` runs outside CI by design; its last run passed (`doc/model.rst`).
-- Seven mutants survive with reasons in the verification plan.
-- Memory figures rest on the kit's typical-only `fakeram_256x64` model and are estimates.
+- Two surviving mutants are open (24 and 102, `doc/verification.rst`, section Surviving mutants). The proof for 102 finds a counterexample in an internal relation of its miter and is undecided; `make mutant-proofs-open` fails on it, and it is kept out of CI.
+- The power comparison of the functional workload with the BIST run is described under Power below with the run that made it.
+- Memory figures rest on the kit's typical-only `fakeram_256x64` model and are estimates, and its Liberty charges the same energy for every clock whether a memory is accessed or not.
+- The deck ran on 125 of the die's 625 windows, as sign-off draws them; the other windows were not checked in this run.
+- `make model` runs outside CI by design; its last run passed (`doc/model.rst`).
 
 ## Using the repository
 
