@@ -183,6 +183,17 @@ Each row is a run that decided something. Setup figures are the worst slack at S
      - 0 judged
      - IR 1.62% / 1.59%
      - ``excerpts/qlb_slice_signoff.txt``
+   * - power comparison, workload and BIST run
+     - ebfcc61
+     - slice
+     - ``make power-compare``
+     -
+     -
+     -
+     -
+     -
+     - 139.9 mW workload, 114.6 mW BIST (TT)
+     - README, Power
 
 ``signoff.csv`` holds the figures that the sign-off command records, and its ``record`` check holds later runs to them.
 

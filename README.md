@@ -33,18 +33,30 @@ The figures below come from commit ebfcc61: both levels built from an empty buil
 | signal layers | M1 to M7 (M1 to M5 in the engine) | M2 to M7, engine M2 to M5 |
 | DRC (kit deck) | no class of error beyond a stock block's | none judged in the 125 windows that the deck ran on |
 | equivalence of the routed netlists with the RTL | equivalent | EQUIVALENT at both levels (`make equivalence`) |
+| BIST run in simulation of the routed netlist | passes | passes with each of three injected faults named (sign-off gatesim, final netlist) |
 | four-state reset simulation | no control output unknown after reset | 0 unknown samples |
-| coverage of RTL lines and branches | 90% | passes (sign-off coverage check) |
-| mutants caught | 85% of 30, 70% of 20 in control | passes (sign-off mutants check); seven survivors, five proved harmless |
+| coverage of RTL lines and branches | 90% | 99.3% of lines, 99.7% of branches (sign-off coverage check) |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%); of the seven survivors, five are proved to change no port |
 | size | about 80,000 cells | 86,605 cells in all levels (sign-off levels check) |
 
 Open items and what is not done yet:
 
 - Two surviving mutants are open (24 and 102, `doc/verification.rst`, section Surviving mutants). The proof for 102 finds a counterexample in an internal relation of its miter and is undecided; `make mutant-proofs-open` fails on it, and it is kept out of CI.
-- The power comparison of the functional workload with the BIST run is described under Power below with the run that made it.
+- Hand-off views: `make handoff` wrote the GDS, LEF, SS and FF Liberty views, netlists, parasitics, constraints and scan chains of this signed-off layout into `build/handoff/`; they are not committed.
 - Memory figures rest on the kit's typical-only `fakeram_256x64` model and are estimates, and its Liberty charges the same energy for every clock whether a memory is accessed or not.
 - The deck ran on 125 of the die's 625 windows, as sign-off draws them; the other windows were not checked in this run.
 - `make model` runs outside CI by design; its last run passed (`doc/model.rst`).
+
+### Power: workload and BIST run
+
+`make power-compare` on the routed netlists of this layout (TT, 2,000-cycle windows simulated in the routed netlists, each run's activity read in its own mode):
+
+| Run | Total | Memories | Engines | Rest of the slice | Clock network (inside the rows) |
+|---|---|---|---|---|---|
+| functional workload | 139.9 mW | 90.5 mW | 23.0 mW | 26.4 mW | 7.6 mW |
+| BIST (March C-, all 24 memories) | 114.6 mW | 90.6 mW | 0.1 mW | 23.9 mW | 6.0 mW |
+
+The BIST run draws 0.82 times the workload's power, so the grid that passes static IR on the workload (sign-off: 176 mW with a memory allowance of 1.5 mW each) also covers the BIST run. The memories' Liberty charges the same energy for every clock whether a memory is enabled or not (7.7% of the workload's memory cycles are enabled, 100% of the BIST run's); scaled by the enable share with the 1.5 mW allowance, the BIST run reads 150.6 mW against the workload's 142.6 mW, still under the 176 mW that the IR check used. Both memory figures are estimates from a typical-only model.
 
 ## Using the repository
 
