@@ -64,11 +64,15 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci` (bench, mutants, synthesis, layout of both levels to GDS, flow slack, early sign-off, floorplan check, equivalence, own checks) |
+| `.ci/run` | the test command: a clean build and `make ci` (bench, coverage and mutants, synthesis, layout of both levels to GDS, flow slack, early sign-off, floorplan check, equivalence, own checks and their failure cases, the surviving-mutant proofs); about 17 minutes on this machine |
 | `make synth layout` | synthesis and every layout stage of both levels, each rerun only when its inputs' content changes |
 | `make signoff` | rebuilds both levels and runs the whole sign-off of the engine, then the slice, then the own checks |
 | `make model` | the two Murphi models of the affinity ordering (needs Debian's `rumur`; outside CI) |
 | `make pictures` | layout pictures of both routed levels |
+| `make power-compare` | power of the routed slice on the workload and on the BIST run, compared |
+| `make handoff` | hand-off views of the routed slice for chip integration, in `build/handoff/` |
+| `make flat-timing` | flat timing of both levels' routed netlists at SS and FF |
+| `make mutant-proofs` | the proofs of the surviving mutants that close; `mutant-proofs-open` runs the one that does not |
 | `tb/run_bench.sh` | every run of the top-level testbench in Verilator |
 
 Put `build/` where you like (it may be a link to a cache folder); nothing in it is committed.
