@@ -112,8 +112,8 @@ model:
 bench: bench-engine bench-slice
 
 # Mutants join a level's checks once its bench passes.
-BENCH_CHECKS_engine := lock,design,bench,mutants
-BENCH_CHECKS_slice := lock,design,bench,mutants
+BENCH_CHECKS_engine := lock,design,bench,coverage,mutants
+BENCH_CHECKS_slice := lock,design,bench,coverage,mutants
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	@echo "bench: $(TOP_$*)"

@@ -252,6 +252,8 @@ The sign-off mutant run of the slice leaves the seven mutants below alive agains
      - Not settled. The proof found a counterexample 32 cycles after reset, with ``port_rst_n`` falling, in which the key store's ``step`` and ``round`` counters differ between the copies. That breaks one of the internal relations that the miter asserts for induction, not a port comparison, so the proof is undecided: either the relation is too strong or the mutant can be seen. A bench run with a reset in the cycle of a key load would settle it and is not written yet.
      - open, a listed miss
 
+The engine's own mutant run (``make bench-engine``, 28 of 30 caught) leaves two survivors, both open and listed as misses. Mutant 4 holds the enable of the engine's clock gate at 1; no reason or proof that no port changes has been written. Mutant 29 inverts bit 23 of the multiplexer in front of the key register (the ``key <= key_in`` assignment of ``qlb_engine``); the 400 decryptions of the engine bench do not see it, and why has not been analysed. A test that kills it, or a proof, is still to be written.
+
 Not covered
 -----------
 

@@ -41,7 +41,7 @@ The figures below come from commit ebfcc61: both levels built from an empty buil
 
 Open items and what is not done yet:
 
-- Two surviving mutants are open (24 and 102, `doc/verification.rst`, section Surviving mutants). The proof for 102 finds a counterexample in an internal relation of its miter and is undecided; `make mutant-proofs-open` fails on it, and it is kept out of CI.
+- Four surviving mutants are open: 24 and 102 in the slice, 4 and 29 in the engine (`doc/verification.rst`, section Surviving mutants). The proof for 102 finds a counterexample in an internal relation of its miter and is undecided; `make mutant-proofs-open` fails on it, and it is kept out of CI.
 - Hand-off views: `make handoff` wrote the GDS, LEF, SS and FF Liberty views, netlists, parasitics, constraints and scan chains of this signed-off layout into `build/handoff/`; they are not committed.
 - Memory figures rest on the kit's typical-only `fakeram_256x64` model and are estimates, and its Liberty charges the same energy for every clock whether a memory is accessed or not.
 - The deck ran on 125 of the die's 625 windows, as sign-off draws them; the other windows were not checked in this run.
