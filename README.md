@@ -64,7 +64,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci` (bench, coverage and mutants, synthesis, layout of both levels to GDS, flow slack, early sign-off, floorplan check, equivalence, own checks and their failure cases, the surviving-mutant proofs); about 17 minutes on this machine |
+| `.ci/run` | the test command: a clean build and `make ci` (bench, coverage and mutants, synthesis, layout of both levels to GDS, flow slack, early sign-off, floorplan check, equivalence, own checks and their failure cases, the surviving-mutant proofs); 19 minutes on this machine at commit 1ecfed0 |
 | `make synth layout` | synthesis and every layout stage of both levels, each rerun only when its inputs' content changes |
 | `make signoff` | rebuilds both levels and runs the whole sign-off of the engine, then the slice, then the own checks |
 | `make model` | the two Murphi models of the affinity ordering (needs Debian's `rumur`; outside CI) |
