@@ -12,7 +12,7 @@ The figures below come from commit ebfcc61: both levels built from an empty buil
 
 **Signed off:** `qlb_engine`, SIGNOFF PASS (26 checks); `qlb_slice`, SIGNOFF PASS (29 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF). `signoff/pending` is empty.
 
-**RTL freeze** is declared at this commit. The outline is frozen with it: die 244.404 x 240.840 um (58,862 um2), core 240.084 x 236.520 um (56,785 um2), aspect 1.015, taken at 62% starting utilization with the SRAM halos and the engine partitions counted (derivation in `doc/floorplan.rst`, section Slice). A later RTL change needs a reason from a report, a review or a failing test, and is listed with it.
+**RTL freeze** is declared on the RTL of commit 3291a59, unchanged since. The outline is frozen with it: die 244.404 x 240.840 um (58,862 um2), core 240.084 x 236.520 um (56,785 um2), aspect 1.015, taken at 62% starting utilization with the SRAM halos and the engine partitions counted (derivation in `doc/floorplan.rst`, section Slice). A later RTL change needs a reason from a report, a review or a failing test, and is listed with it.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -36,7 +36,7 @@ The figures below come from commit ebfcc61: both levels built from an empty buil
 | BIST run in simulation of the routed netlist | passes | passes with each of three injected faults named (sign-off gatesim, final netlist) |
 | four-state reset simulation | no control output unknown after reset | 0 unknown samples |
 | coverage of RTL lines and branches | 90% | 99.3% of lines, 99.7% of branches (sign-off coverage check) |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%); of the seven survivors, five are proved to change no port |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%); of the seven survivors, five are proved to change no port in the cycles where the slice uses it |
 | size | about 80,000 cells | 86,605 cells in all levels (sign-off levels check) |
 
 Open items and what is not done yet:
