@@ -15,7 +15,7 @@ mkdir -p "$stage"
 # Resolve the build link, which patch refuses to write through
 stage=$(realpath "$stage")
 shopt -s nullglob
-cp rtl/*.sv sim/kit_cells.sv tests/invariants/*.sv tests/mutants/shared/*.sv "$source_dir"/*.sv "$source_dir"/*.v "$source_dir"/proof.sby "$stage"/ || exit 1
+cp rtl/*.sv sim/kit_cells.sv tests/invariants/*.sv tests/mutants/common/*.sv "$source_dir"/*.sv "$source_dir"/*.v "$source_dir"/proof.sby "$stage"/ || exit 1
 shopt -u nullglob
 
 # Make the mutated copy and the copy with a real fault
