@@ -254,7 +254,7 @@ HOLD_OPTIONS_slice = --block $(call last_netlist,engine)
 HOLD_UNREPAIRED ?=
 
 .PHONY: own-checks slvt-share hold-buffers scan-chains own-checks-cases
-own-checks: slvt-share hold-buffers scan-chains reset-x scan-shift
+own-checks: slvt-share hold-buffers scan-chains reset-x scan-shift select-paths
 hold-buffers: $(addprefix hold-buffers-,$(LEVELS))
 scan-chains: $(addprefix scan-chains-,$(LEVELS))
 
@@ -293,6 +293,7 @@ own-checks-cases: own-simulation-cases
 	@$(call expect_exit,$(PYTHON) scripts/check_scan_chains.py $(OWN_CASES)/scan_small.v $(OWN_CASES)/scan_small_no_parity.txt --chains-expected 2,2,scan_no_parity)
 	@$(call expect_exit,$(PYTHON) scripts/check_flow_slack.py tests/cases/flow_slack/negative_setup.summary --design qlb_engine --pending /dev/null,1,flow_slack_negative)
 	@$(call expect_exit,$(PYTHON) scripts/check_flow_slack.py tests/cases/flow_slack/garbled.summary --design qlb_engine --pending /dev/null,2,flow_slack_garbled)
+	@$(call expect_exit,$(call timing_run,scripts/select_paths.tcl,CORNER=SS SELECT_MODE=func BUILD_DIR=$(BUILD)/slice PLATFORM_DIR=$(PLATFORM)),1,select_paths_case_analysis)
 
 # Proofs that surviving mutants change no output
 # Each proof pairs the original unit with the mutated copy and must pass; its twin with a real
@@ -325,6 +326,19 @@ flat-timing: $(call last_output,slice) $(call last_output,engine)
 	@mkdir -p $(BUILD)/slice/flat
 	@$(foreach corner,$(FLAT_CORNERS),echo "flat timing: qlb_slice $(corner)" && \
 	  ( $(call timing_script,scripts/flat_timing.tcl,CORNER=$(corner) BUILD_DIR=$(BUILD)/slice PLATFORM_DIR=$(PLATFORM),$(BUILD)/slice/flat/$(corner).log) ) && ) true
+
+# BIST select paths
+# Each wrapper's select register changes at every BIST start and end. Its own paths to the
+# macro pins are timed in the TAP mode, through which a run starts and ends, at SS and FF.
+SELECT_CORNERS := SS FF
+
+.PHONY: select-paths
+select-paths: $(call last_output,slice)
+	@mkdir -p $(BUILD)/slice/select
+	@$(foreach corner,$(SELECT_CORNERS),echo "select paths: qlb_slice tap $(corner)" && \
+	  { $(call timing_run,scripts/select_paths.tcl,CORNER=$(corner) BUILD_DIR=$(BUILD)/slice PLATFORM_DIR=$(PLATFORM)) \
+	    > $(BUILD)/slice/select/$(corner).log 2>&1; status=$$?; grep -E '^select paths: (worst|tap)' $(BUILD)/slice/select/$(corner).log; \
+	    [ $$status -eq 0 ]; } && ) true
 
 # Layout pictures
 .PHONY: pictures

@@ -73,6 +73,8 @@ Sign-off times five modes at the slice and two at the engine. Each mode file cre
 
 The BIST select is held on the select register inside each SRAM wrapper (``g_sram[i].u_wrap.select_q``), which drives the multiplexers in front of the macro pins. The register's flop has only an inverting output in this library, so ``bist_select.sdc`` sets each output pin to the value that matches its polarity. If synthesis ever maps the register to a flop with a true output, the file follows that too.
 
+The select register itself changes at every BIST start and end, and its paths through the multiplexers to each macro's enable, write enable, address and write data pins are real single-cycle paths on ``clk``. The case analysis removes them from ``func`` and ``mbist``, which describe the steady states on either side of the change. They are timed in ``tap`` and ``capture``, which leave the select free. A run is started and stopped through the TAP (``BIST_CTRL``), so the change itself falls in the ``tap`` mode, and no exception is needed for it. ``make select-paths`` times each of the 24 select registers to the pins of its own macro in ``tap`` on the routed netlist and its parasitics, setup at SS and hold at FF, and fails if a register has no timed path or a path misses. Given the ``func`` mode, where the case analysis removes the paths, it fails, and ``make own-checks-cases`` keeps that case.
+
 Port budgets
 ------------
 
