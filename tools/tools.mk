@@ -110,6 +110,10 @@ define simulate
 $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(or $(THREADS),4) --build-threads $(or $(THREADS),4)
 endef
 
+# Timing script in the router's timer
+# $(1) script, $(2) settings. The caller sends the output where it wants it.
+timing_run = env $(2) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1)
+
 # Timing script in a session of its own
 # $(1) script, $(2) settings, $(3) log
 define timing_script
