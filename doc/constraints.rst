@@ -114,7 +114,7 @@ A budget is the part of the cycle that the logic outside the slice uses. It coun
      - 20% of the period
      - 7.98 ns in shift
 
-"Left inside" is the period (or the half period for the TAP) less the budget and the 22 ps setup uncertainty. Every port has a register next to its pin, so each inside path is one register and a wire.
+"Left inside" is the period (or the half period for the TAP) less the budget and the 22 ps setup uncertainty. Every port but ``dec_ready`` has a register next to its pin, so each inside path is one register and a wire. ``dec_ready`` is the ready input of the decision queue's handshake and reaches the queue's count, head pointer and output register enable through logic in the same cycle. Its path to ``u_decision.count`` is the slice's worst setup path in several layouts (+42.5 ps at SS in ``func`` on the layout of commit 3291a59).
 
 The descriptor, decision and migration budgets are the specification's. The parser abuts the west edge (300 ps), the packet buffer sits beyond the east edge (330 ps), and the host interface is across the die (400 ps).
 
