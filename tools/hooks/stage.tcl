@@ -9,15 +9,24 @@ set stage_checks {
   place {placement power_grid timed}
   cts {placement power_grid clocked}
   route {placement power_grid clocked routed route_violations}
+  eco {placement power_grid clocked routed route_violations}
   finish {placement power_grid clocked routed route_violations antennas}
   abstract {placement}
 }
-set own_timed_stages {cts route finish}
+set own_timed_stages {cts route eco finish}
 set stage $::env(FLOW_STAGE)
 if {![dict exists $stage_checks $stage]} {
   error "stage.tcl: no checks are named for stage $stage"
 }
-check_run [dict get $stage_checks $stage]
+
+# Name the errors that a stage catches and recovers from
+# The ECO routes again after DRT-1231, a pin without an access point.
+set handled_errors {eco {DRT-1231}}
+if {[dict exists $handled_errors $stage]} {
+  check_run -handled [dict get $handled_errors $stage] [dict get $stage_checks $stage]
+} else {
+  check_run [dict get $stage_checks $stage]
+}
 
 # Run the stage script
 source $::env(FLOW_STAGE_SCRIPT)
