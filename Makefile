@@ -63,12 +63,13 @@ SLVT_LIMIT := 25
 
 # Layout stages
 # Each stage script reads the database of the stage before it from the level's build folder.
-STAGES_engine ?= floorplan place cts route finish
-STAGES_slice ?= floorplan place cts route finish
+STAGES_engine ?= floorplan place cts route eco finish
+STAGES_slice ?= floorplan place cts route eco finish
 OUTPUT_floorplan := floorplan.odb
 OUTPUT_place := placed.odb
 OUTPUT_cts := cts.odb
 OUTPUT_route := routed.odb
+OUTPUT_eco := eco.odb
 OUTPUT_finish := final.odb
 NETLIST_place := placed.v
 NETLIST_finish := final.v
@@ -88,13 +89,17 @@ layout_sources = --sources flow/$(1)/$(2).tcl --sources tools/hooks/stage.tcl \
 NEEDS_floorplan_slice = $(BUILD)/engine/views.stamp
 NEEDS_place_slice = $(BUILD)/engine/scan_chains.txt
 
+# Settings of a level's stages
+# The slice takes the engine's views and layout from the same build folder.
+STAGE_SETTINGS_slice = ENGINE_VIEWS=$(BUILD)/engine/views ENGINE_GDS=$(BUILD)/engine/final.gds
+
 .PHONY: help FORCE
 FORCE:
 
 help:
 	@echo "Targets: tools model bench synth-engine synth-slice"
-	@echo "         floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL finish-LEVEL abstract-engine"
-	@echo "         layout early check-floorplan equivalence cells own-checks flat-timing ci signoff handoff pictures"
+	@echo "         floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL eco-LEVEL finish-LEVEL abstract-engine"
+	@echo "         layout early check-floorplan equivalence cells own-checks flat-timing ci signoff handoff handoff-pins handoff-cases pictures"
 	@echo "         mutant-proofs mutant-proofs-open"
 
 # Tool versions
@@ -150,7 +155,7 @@ $(BUILD)/$(1)/$(2).stamp: $(call stage_input,$(1),$(2)) $(NEEDS_$(2)_$(1)) FORCE
 
 $(BUILD)/$(1)/$(OUTPUT_$(2)): $(BUILD)/$(1)/$(2).stamp
 	@echo "layout: $(TOP_$(1)) $(2)"
-	@$$(call layout,$(1),$(2),,$(2))
+	@$$(call layout,$(1),$(2),$(STAGE_SETTINGS_$(1)),$(2))
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(BUILD)/$(1)/$(OUTPUT_$(2))

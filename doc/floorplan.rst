@@ -326,6 +326,56 @@ You draw a picture of a placed level with::
     QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/slice/placed.def PICTURE_PNG=build/slice/placed.png \
       PICTURE_LEFS=build/engine/views/qlb_engine.lef openroad -no_splash -exit scripts/layout_picture.tcl
 
+ECO after routing
+~~~~~~~~~~~~~~~~~
+
+Between ``route`` and ``finish`` each level runs an ECO stage (``flow/engine/eco.tcl``, ``flow/slice/eco.tcl``, ``make eco-LEVEL``). It reads ``routed.odb`` with the route stage's ``routed.spef`` and times every sign-off mode at SS and FF in one session of the router. The router's timer holds several modes at once, so each mode file (``constraints/LEVEL/MODE.sdc``) is read into a mode of its own, with a scene for each corner, and the flow's merged constraints are dropped. The mode files are read on the extracted wires, because their port delays count from the routed clock tree, and the SPEF is read again after them for the loads that they set.
+
+Any warning while a mode file is read stops the stage. A pattern that matches nothing only warns, and the case analysis behind it, such as that on the ``select_q`` pins of the BIST select, would be lost without a trace. At the slice one warning is allowed (STA-3793): case analysis on ``scan_en`` reaches the engines' ``scan_en`` pins, which their timing views cannot follow. Sign-off also times the engines by their views. The check stopped a run on a copy of the slice's constraints whose ``select_q`` pattern had a ``/`` in place of the dot.
+
+The stage then repairs hold to a 10 ps margin in every mode, and setup where a mode misses it, inside an incremental global route. Cells that the repair left unchanged are locked while the new and resized ones are legalized. The wires of every net on a new, resized or moved cell are taken off, and the router routes those nets again. Any violation that the router leaves fails the stage, as in ``route``. The design is saved as ``eco.odb`` before it is extracted, because extraction drops the router's patches, and ``finish`` reads it. If detailed routing stops at a pin without an access point (DRT-1231), the stage takes the wires off that pin's net too and routes again. None of the runs so far has stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in the build folder
+     - Contents
+   * - ``reports/eco_before.modes``
+     - worst setup and hold slack in ps and failing endpoints of each mode and corner, on the routed wires
+   * - ``reports/eco.modes``
+     - the same before and after the ECO, and the cells that it added, resized and removed
+   * - ``reports/eco.paths``
+     - the worst setup and hold path of each mode and corner after the ECO
+   * - ``eco.odb``, ``eco.spef``
+     - the repaired design and its parasitics
+
+In the first layout with this stage, built on commit 4aa925e, every mode of a level gave the same worst hold at FF, and every mode but shift the same worst setup at SS. No endpoint failed before or after the ECO. The slice's session, with ten scenes, took under 3 minutes and peaked at 15.2 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold at FF, routed
+     - Hold at FF, after the ECO
+     - Setup at SS, routed
+     - Setup at SS, after the ECO
+     - Cells added
+     - Cells resized
+   * - engine
+     - +13.6 ps
+     - +14.9 ps
+     - +26.0 ps
+     - +26.0 ps
+     - 3
+     - 2
+   * - slice
+     - +10.1 ps
+     - +14.4 ps
+     - +29.1 ps
+     - +29.2 ps
+     - 685
+     - 333
+
 Checking the floorplan
 ----------------------
 

@@ -5,7 +5,7 @@ set level_name engine
 source [file join [file dirname [info script]] .. settings.tcl]
 set macro_lefs {}
 set macro_libs {}
-set input_db $build_dir/routed.odb
+set input_db $build_dir/eco.odb
 set ::clock_tree_built 1
 source $flow_dir/common/cts_common.tcl
 source $flow_dir/common/reports.tcl

@@ -5,7 +5,7 @@ set level_name slice
 source [file join [file dirname [info script]] .. settings.tcl]
 set macro_lefs [list $sram_lef $engine_view_dir/$engine_master.lef]
 set macro_libs [list $sram_lib $engine_view_dir/${engine_master}_<corner>.lib]
-set input_db $build_dir/routed.odb
+set input_db $build_dir/eco.odb
 set ::clock_tree_built 1
 source $flow_dir/common/cts_common.tcl
 source $flow_dir/common/reports.tcl

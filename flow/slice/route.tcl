@@ -133,23 +133,6 @@ check_antennas
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_routed_design $report_dir/route_drc.rpt
 
-# Repair hold on the extracted wires, then route the changes
-# Detailed routing takes about 12 ps of hold from the input ports' paths (15.0 ps on global
-# routes, 3.3 ps extracted), so hold is repaired once more on the extracted wires.
-set routed_hold_margin 10
-read_extracted_parasitics $build_dir/routed.spef
-read_sdc $sdc_file
-foreach timing_corner [dict keys $timing_corners] {
-  read_spef -corner $timing_corner $build_dir/routed.spef
-}
-write_stage_reports detailed_route
-global_route -start_incremental
-repair_timing -hold -hold_margin $routed_hold_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $report_dir/route_repaired_drc.rpt -verbose 1
-check_routed_design $report_dir/route_repaired_drc.rpt
-
 # Save the routed design before extraction, which drops the router's patches
 write_db $build_dir/routed.odb
 
