@@ -356,26 +356,154 @@ pictures: $(call last_output,engine) $(call last_output,slice)
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/pictures/qlb_slice.log 2>&1
 
 # Hand-off views for chip integration
-# One session a corner for the timing views, as for the engine.
+# Every file comes from the signed-off build of both levels. The slice's Liberty views are
+# written one corner a session, as for the engine, and every timing report reads one mode and
+# one corner. The IR reports use the sign-off record's figures beside the project's own
+# estimate. Set HANDOFF_RECORD=none to leave the record out, and the reports say so.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := SS FF
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_TIMING_CORNERS := SS FF
+HANDOFF_MODES_slice := func shift capture mbist tap
+HANDOFF_MODES_engine := func shift
+HANDOFF_RECORD ?= $(BUILD)/slice/signoff_record
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,final.odb final.def final.v final.spef final.gds scan_chains.txt)) \
+  $(BUILD)/engine/views/qlb_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/engine/views/qlb_engine_$(corner).lib) \
+  $(BUILD)/slice/power_sources.toml
 
-.PHONY: handoff
-handoff: $(call last_output,slice) $(call last_output,engine)
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/constraints
-	@$(foreach corner,$(HANDOFF_CORNERS),echo "layout: qlb_slice views $(corner)" && \
-	  $(call layout,slice,abstract,CORNER=$(corner) ABSTRACT_SOURCE=$(call last_output,slice),abstract_$(corner)) && ) true
-	cp $(BUILD)/slice/final.gds $(HANDOFF)/qlb_slice.gds
-	cp $(BUILD)/slice/views/qlb_slice.lef $(HANDOFF)/qlb_slice.lef
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/slice/views/qlb_slice_$(corner).lib $(HANDOFF)/qlb_slice_$(corner).lib &&) true
-	cp $(BUILD)/slice/final.v $(HANDOFF)/qlb_slice.v
-	cp $(BUILD)/engine/final.v $(HANDOFF)/qlb_engine.v
-	cp $(BUILD)/slice/final.spef $(HANDOFF)/qlb_slice.spef
-	cp $(BUILD)/engine/final.spef $(HANDOFF)/qlb_engine.spef
-	cp constraints/slice/*.sdc $(HANDOFF)/constraints/
-	cp $(BUILD)/slice/scan_chains.txt $(HANDOFF)/scan_chains.txt
-	@ls -l $(HANDOFF)
+# The target packs the build as it stands and rebuilds nothing, so it checks its inputs itself.
+.PHONY: handoff handoff-inputs handoff-views handoff-files handoff-timing handoff-power handoff-manifest
+handoff: handoff-inputs
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@$(MAKE) --no-print-directory handoff-views handoff-files
+	@$(MAKE) --no-print-directory handoff-timing handoff-power
+	@$(MAKE) --no-print-directory handoff-manifest
+
+handoff-inputs:
+	@for file in $(HANDOFF_INPUTS); do \
+	  [ -s $$file ] || { echo "handoff: cannot run: $$file is missing"; exit 1; }; \
+	done
+	@[ "$(HANDOFF_RECORD)" = none ] || [ -d $(HANDOFF_RECORD) ] \
+	  || { echo "handoff: cannot run: no sign-off record at $(HANDOFF_RECORD); name one, or set HANDOFF_RECORD=none"; exit 1; }
+
+# Slice views, one corner a session
+# The views stage obstructs the whole of M7, so the abstract is opened over the bands that the
+# floorplan keeps for the chip's buses, once the final layout shows no M7 shape in them.
+handoff-views: handoff-inputs
+	@mkdir -p $(HANDOFF)/slice
+	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: qlb_slice views $(corner)" && \
+	  $(call layout,slice,abstract,CORNER=$(corner) ABSTRACT_SOURCE=$(call last_output,slice),abstract_$(corner)) && \
+	  cp $(BUILD)/slice/views/qlb_slice_$(corner).lib $(HANDOFF)/slice/ && ) true
+	@$(PYTHON) scripts/handoff_lef.py --lef $(BUILD)/slice/views/qlb_slice.lef --def $(BUILD)/slice/final.def \
+	  --tech $(TECH_LEF) -o $(HANDOFF)/slice/qlb_slice.lef
+
+# Layouts, netlists, parasitics, constraints and test access
+# The constraints source the sign-off SDC procedures by an absolute path, so a copy of them
+# goes beside each level's files and the copies source it from there.
+handoff-files: handoff-inputs
+	@echo "handoff: layouts, netlists, parasitics and constraints"
+	@mkdir -p $(HANDOFF)/slice/constraints $(HANDOFF)/engine/constraints $(HANDOFF)/scan
+	@cp $(BUILD)/slice/final.gds $(HANDOFF)/slice/qlb_slice.gds
+	@cp $(BUILD)/slice/final.v $(HANDOFF)/slice/qlb_slice.v
+	@cp $(BUILD)/slice/final.spef $(HANDOFF)/slice/qlb_slice.spef
+	@cp $(BUILD)/engine/final.gds $(HANDOFF)/engine/qlb_engine.gds
+	@cp $(BUILD)/engine/final.v $(HANDOFF)/engine/qlb_engine.v
+	@cp $(BUILD)/engine/final.spef $(HANDOFF)/engine/qlb_engine.spef
+	@cp $(BUILD)/engine/views/qlb_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/engine/views/qlb_engine_$(corner).lib) $(HANDOFF)/engine/
+	@$(foreach level,$(LEVELS),cp $(SIGNOFF_DIR)/sdc.tcl $(HANDOFF)/$(level)/constraints/ && \
+	  for file in constraints/$(level)/*.sdc; do \
+	    sed 's|^source $(SIGNOFF_DIR)/sdc.tcl$$|source [file join [file dirname [info script]] sdc.tcl]|' $$file \
+	      > $(HANDOFF)/$(level)/constraints/$$(basename $$file); \
+	  done && \
+	  ! grep -l '$(SIGNOFF_DIR)' $(HANDOFF)/$(level)/constraints/*.sdc && ) true
+	@cp $(BUILD)/slice/scan_chains.txt $(HANDOFF)/scan/qlb_slice_chains.txt
+	@cp $(BUILD)/engine/scan_chains.txt $(HANDOFF)/scan/qlb_engine_chains.txt
+	@cp doc/tap.rst $(HANDOFF)/scan/tap.rst
+
+# Timing of every mode, one mode and one corner a session
+handoff-timing: handoff-inputs
+	@mkdir -p $(HANDOFF)/timing $(HANDOFF_WORK)
+	@rm -f $(HANDOFF)/timing/summary.txt
+	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+	  echo "handoff: timing qlb_$(level) $(mode) $(corner)" && \
+	  ( $(call timing_script,scripts/handoff_timing.tcl,HANDOFF_LEVEL=$(level) HANDOFF_MODE=$(mode) CORNER=$(corner) \
+	      HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM),$(HANDOFF_WORK)/timing_$(level)_$(mode)_$(corner).log) ) && \
+	  grep -h '^timing_summary' $(HANDOFF_WORK)/timing_$(level)_$(mode)_$(corner).log >> $(HANDOFF)/timing/summary.txt && ))) true
+	@cat $(HANDOFF)/timing/summary.txt
+
+# Power of the workload and the BIST run, and the drop of each rail at the workload's power
+# The cases run as in the power comparison, in a folder of their own. The drop is the project's
+# estimate on the final layout, from the workload's power of every instance with each memory's
+# allowance added, and the sign-off record's drop is quoted beside it.
+handoff-power: POWER_DIR := $(HANDOFF_WORK)/power
+handoff-power: handoff-inputs
+	@mkdir -p $(HANDOFF)/power $(POWER_DIR)/sim $(HANDOFF_WORK)/ir
+	@$(call own_cell_models,$(POWER_DIR)/sim,$(BUILD)/engine/final.v $(BUILD)/slice/final.v) > $(POWER_DIR)/cell_models.log \
+	  || { cat $(POWER_DIR)/cell_models.log; exit 1; }
+	@{ echo "-f $(POWER_DIR)/sim/cells.f"; echo "-f $(POWER_DIR)/sim/netlists.f"; \
+	   for file in $(POWER_FILES); do echo $$file; done; } > $(POWER_DIR)/sim/files.f
+	@$(foreach case,$(POWER_CASES),echo "handoff: power $(case)" && ( $(call power_simulation,$(case)) ) && \
+	  ( $(call power_case,$(case)) ) && ) true
+	@echo "handoff: instance power of the workload"
+	@( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(BUILD)/slice ENGINE_BUILD=$(BUILD)/engine \
+	    POWER_ACTIVITY=$(POWER_DIR)/workload.vcd HANDOFF_INSTANCES=$(HANDOFF_WORK)/ir/instances.tsv PLATFORM_DIR=$(PLATFORM),$(HANDOFF_WORK)/ir/instances.log) )
+	@echo "handoff: drop of each rail"
+	@( $(call timing_script,scripts/ir_estimate.tcl,IR_DATABASE=$(BUILD)/slice/final.odb IR_POWER=$(HANDOFF_WORK)/ir/instances.tsv \
+	    IR_SOURCES=$(BUILD)/slice/power_sources.toml IR_OUT=$(HANDOFF_WORK)/ir,$(HANDOFF_WORK)/ir/estimate.log) )
+	@$(PYTHON) scripts/handoff_power.py --power $(POWER_DIR) --estimate $(HANDOFF_WORK)/ir --record $(HANDOFF_RECORD) \
+	  --out $(HANDOFF)/power
+
+# Manifest of every file, with the commit and the run that made it
+handoff-manifest:
+	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --build $(BUILD) --work $(HANDOFF_WORK) --record $(HANDOFF_RECORD)
+
+# Failure cases of the hand-off scripts
+# Each case must end with the exit named: 1 for a fault found, 2 for a report that cannot be made.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+handoff_timing_case = $(call timing_script,scripts/handoff_timing.tcl,$(1) CORNER=SS PLATFORM_DIR=$(PLATFORM),$(HANDOFF_CASES)/$(2).log)
+handoff_cannot_run = grep -h 'cannot run' $(HANDOFF_CASES)/$(1).log
+
+.PHONY: handoff-cases
+handoff-cases:
+	@echo "handoff: failure cases"
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(CHECKS_DIR)/cases $(HANDOFF_CASES)/unclocked/engine/constraints $(HANDOFF_CASES)/stray
+	@$(call expect_exit,( $(call handoff_timing_case,HANDOFF_LEVEL=slice HANDOFF_MODE=func HANDOFF_DIR=$(HANDOFF) \
+	  HANDOFF_SPEF=$(HANDOFF_CASES)/missing.spef,timing_missing_spef) ),2,handoff_timing_missing_spef)
+	@$(call handoff_cannot_run,timing_missing_spef)
+	@$(call expect_exit,( $(call handoff_timing_case,HANDOFF_LEVEL=slice HANDOFF_MODE=func HANDOFF_DIR=$(HANDOFF) \
+	  HANDOFF_SPEF=$(HANDOFF)/engine/qlb_engine.spef,timing_wrong_spef) ),2,handoff_timing_wrong_spef)
+	@$(call handoff_cannot_run,timing_wrong_spef)
+	@echo "# no clock" > $(HANDOFF_CASES)/unclocked/engine/constraints/func.sdc
+	@$(call expect_exit,( $(call handoff_timing_case,HANDOFF_LEVEL=engine HANDOFF_MODE=func HANDOFF_DIR=$(HANDOFF_CASES)/unclocked \
+	  HANDOFF_NETLIST=$(HANDOFF)/engine/qlb_engine.v HANDOFF_SPEF=$(HANDOFF)/engine/qlb_engine.spef,timing_unclocked) ),2,handoff_timing_unclocked)
+	@$(call handoff_cannot_run,timing_unclocked)
+	@sed 's/( 8404 0 ) ( 16596 240840 )/( 8404 0 ) ( 33404 240840 )/' $(BUILD)/slice/final.def > $(HANDOFF_CASES)/wide_band.def
+	@$(call expect_exit,$(PYTHON) scripts/handoff_lef.py --lef $(BUILD)/slice/views/qlb_slice.lef --def $(HANDOFF_CASES)/wide_band.def \
+	  --tech $(TECH_LEF) -o $(HANDOFF_CASES)/wide_band.lef,1,handoff_lef_wire_in_band)
+	@rm -f $(HANDOFF_CASES)/wide_band.def
+	@$(call expect_exit,$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/slice/qlb_slice.lef --def $(BUILD)/slice/final.def \
+	  --tech $(TECH_LEF) -o $(HANDOFF_CASES)/opened_twice.lef,2,handoff_lef_opened_twice)
+	@$(call expect_exit,$(PYTHON) scripts/handoff_pin_table.py --lef $(BUILD)/slice/views/qlb_slice.lef \
+	  --sources $(BUILD)/slice/power_sources.toml --run case -o $(HANDOFF_CASES)/pins.rst,2,handoff_pins_no_band)
+	@$(call expect_exit,( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(BUILD)/slice ENGINE_BUILD=$(BUILD)/engine \
+	  POWER_ACTIVITY=$(HANDOFF_CASES)/missing.vcd HANDOFF_INSTANCES=$(HANDOFF_CASES)/instances.tsv PLATFORM_DIR=$(PLATFORM),$(HANDOFF_CASES)/instances_missing.log) ),2,handoff_instances_missing_activity)
+	@$(call handoff_cannot_run,instances_missing)
+	@$(call expect_exit,$(PYTHON) scripts/handoff_power.py --power $(HANDOFF_CASES)/stray --estimate $(HANDOFF_WORK)/ir \
+	  --record none --out $(HANDOFF_CASES)/power,2,handoff_power_no_case)
+	@$(call expect_exit,$(PYTHON) scripts/handoff_power.py --power $(HANDOFF_WORK)/power --estimate $(HANDOFF_WORK)/ir \
+	  --record $(HANDOFF_CASES)/no_record --out $(HANDOFF_CASES)/power,2,handoff_power_no_record)
+	@echo stray > $(HANDOFF_CASES)/stray/notes.txt
+	@$(call expect_exit,$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_CASES)/stray --build $(BUILD) --work $(HANDOFF_WORK) \
+	  --record none,2,handoff_manifest_stray)
+	@echo "handoff: failure cases as expected"
+
+# Pin, band and bump tables of the integration notes, from the hand-off abstract
+# HANDOFF_PINS_RUN names the run of the layout, as runs/README.rst lists it.
+HANDOFF_PINS_RUN ?=
+.PHONY: handoff-pins
+handoff-pins:
+	$(PYTHON) scripts/handoff_pin_table.py --lef $(HANDOFF)/slice/qlb_slice.lef --sources $(BUILD)/slice/power_sources.toml \
+	  --run "$(HANDOFF_PINS_RUN)" -o doc/integration_pins.rst
 
 # Whole layout of both levels
 .PHONY: layout
