@@ -96,16 +96,16 @@ The core height is set by what stands in each column from south to north. The wi
      - Height
    * - south strip (migration intake, TAP, MBIST controller, south pins)
      - 10.80 um
-   * - two rows of engines with an 8.64 um channel between them
-     - 84.24 um
-   * - channel for the server-address stage, at least
-     - 8.64 um
+   * - two rows of engines with a 10.80 um channel between them
+     - 86.40 um
+   * - channel for the server-address stage
+     - 10.80 um
    * - SRAM array, three rows of 42.0 um macros at a pitch of 43.2 um
      - 128.40 um
    * - margin above the array
-     - 4.32 um
-   * - least core height
-     - 236.4 um
+     - 0.12 um
+   * - core height
+     - 236.52 um
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,9 @@ The aspect of the die is 1.015. On this outline the placed slice holds 7,787 um2
 SRAM array
 ~~~~~~~~~~
 
-The array is 151.76 um wide and 128.40 um high, centred in x and placed 4.32 um below the top of the core (x 46.32 to 198.08 um, y 105.84 to 234.24 um). Each row holds four back-to-back pairs. The left macro of a pair is placed R0, so that its pins face west, and the right macro is mirrored about the Y axis (MY), so that its pins face east. The pin edges of neighbouring pairs therefore face each other across a 6 um channel, which holds both wrappers' read-data registers, BIST compare and hold buffers. With 0.54 um halos, 4.92 um of rows remain in each channel. Macros are never rotated.
+The array is 155.00 um wide and 128.40 um high, centred in x and placed at the top of the core (x 44.70 to 199.70 um, y 110.16 to 238.56 um). Each row holds four back-to-back pairs. The left macro of a pair is placed R0, so that its pins face west, and the right macro is mirrored about the Y axis (MY), so that its pins face east. The pin edges of neighbouring pairs therefore face each other across a 7.08 um channel, which holds both wrappers' read-data registers, BIST compare and hold buffers, and in the lowest row the server-table address logic. With 0.54 um halos, 6.0 um of rows remain in each channel. Macros are never rotated.
+
+On the outline at RTL freeze the array stood 4.32 um below the top of the core and its channels were 6.0 um wide. Global routing then overflowed in the channels between the engines (see the run record of the slice's congestion), so the array was raised to the top of the core, which gives those 4.32 um to the engine channels below it, and its channels were widened to 7.08 um, which the 44 um east of the array had room for.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +171,13 @@ The row pitch of 43.2 um is 20 times 2.16 um, which is both 8 rows and 45 M4 tra
 Engines
 ~~~~~~~
 
-The engines stand in two rows of ``ENGINES``/2 (three by default), centred under the array, from 12.96 um above the core's south edge. Channels of 8.64 um between them carry the engine bus, which is broadcast to every engine's west edge, and the server IDs going north. Engine 0 is at the west end of the lower row.
+The engines stand in two rows of ``ENGINES``/2 (three by default) under the array, from 12.96 um above the core's south edge. Channels of 8.64 um between the columns and of 10.80 um between the rows carry the engine bus, which is broadcast to every engine's west edge, and the server IDs going north. Engine 0 is at the west end of the lower row.
+
+The position follows the data flow. The descriptor enters on the west edge, and the intake, hasher, key store and dispatch that feed the engines lie west of them, while only the decision stage lies east. With the engines centred under the array, the 55.3 um west of them held 3,260 um2 of cells at 57% of the strip, and the same width east of them held 472 um2 (8%). The engines are therefore shifted 17.28 um (eight rows of 2.16 um) east of the array's centre, to x 74.79 to 204.17 um. The west strip becomes 72.6 um wide, and the east strip, 38.1 um wide, still has about eight times the area its cells need.
+
+The channel between the rows carries the engine bus east to the columns and the lower engines' server IDs north, and holds part of the server-address logic. At 8.64 um it held most of the global-routing overflow. With the array raised, the 4.32 um gained are split between this channel and the one above the upper row, so that both are 10.80 um.
+
+The bus turns onto M4 into 256 pins along every engine's west edge. A soft placement blockage 3.24 um wide along each west edge, outside the halo, keeps the placer from filling the tracks that these turns need. Global placement spreads the slice's cells to a density of 0.56, since they fill only about a quarter of the area that the macros and engines leave.
 
 Pins
 ~~~~

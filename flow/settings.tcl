@@ -57,14 +57,21 @@ set slice_core_margin 2.160
 set macro_halo 0.54
 set sram_columns 8
 set sram_rows 3
-set sram_channel 6.0
+# The channels hold the wrappers' registers and the server-table address logic, which
+# overflowed global routing at 6.0 um.
+set sram_channel 7.08
 set sram_row_pitch 43.2
-set sram_array_top_margin 4.32
+# The array stands at the top of the core, so that its old 4.32 um margin widens the engine channels.
+set sram_array_top_margin 0.0
 
 # Engines in the slice
 set engine_gap_x 8.64
-set engine_gap_y 8.64
+set engine_gap_y 10.8
 set engine_array_bottom 10.8
+# Shift the engines east, so that the logic that feeds them from the west edge gets room.
+set engine_offset_x 17.28
+# Keep cells out of a strip along each engine's west edge, where the engine bus enters.
+set engine_pin_keepout 3.24
 
 # Pins
 set pin_layers_horizontal {M4 M6}
@@ -113,7 +120,9 @@ set route_adjustment 0.25
 # Placement
 set engine_place_density 0.68
 set engine_output_buffer BUFx4_ASAP7_75t_L
-set slice_place_density 0.64
+# The slice's cells fill about a quarter of the area left by the macros, so they are spread thinner
+# than the engine's.
+set slice_place_density 0.56
 set scan_chains_engine 4
 set scan_chains_slice 24
 

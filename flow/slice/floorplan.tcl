@@ -43,6 +43,20 @@ set_routing_layers -signal $slice_signal_layers -clock $clock_layers_slice
 source $flow_dir/slice/macros.tcl
 source $flow_dir/slice/pins.tcl
 
+# Keep the placer off a strip along each engine's west edge
+# The engine bus turns onto M4 there into 256 pins on every engine, and cells in the strip
+# took the M2 and M4 tracks that the turns need.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $engine_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set right [expr {[$box xMin] - [ord::microns_to_dbu $macro_halo]}]
+  set left [expr {$right - [ord::microns_to_dbu $engine_pin_keepout]}]
+  set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+  $blockage setSoft
+}
+
 # Reserve vertical M7 bands for the chip's port buses, centred between the mesh straps
 set m7_pitch 0.064
 set band_count [expr {int(floor(($die_width - $m7_band_pitch / 2) / $m7_band_pitch)) + 1}]

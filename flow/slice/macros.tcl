@@ -54,7 +54,7 @@ if {$engine_count > 0} {
   set engine_height [ord::dbu_to_microns [[[dict get $engines 0] getMaster] getHeight]]
   set engine_columns [expr {($engine_count + 1) / 2}]
   set engines_width [expr {$engine_columns * $engine_width + ($engine_columns - 1) * $engine_gap_x}]
-  set engines_left [expr {$core_centre_x - $engines_width / 2}]
+  set engines_left [expr {$core_centre_x - $engines_width / 2 + $engine_offset_x}]
   set engines_bottom [expr {$core_bottom + $engine_array_bottom}]
   dict for {index inst} $engines {
     set row [expr {$index / $engine_columns}]
