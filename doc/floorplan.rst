@@ -141,7 +141,7 @@ The outline was fixed at RTL freeze from the placed slice of the whole RTL (comm
      - 240.840 um
      - 58,862 um2
 
-The aspect of the die is 1.015. On this outline the placed slice holds 7,787 um2 of cells, 61.9% of the core with the halos and engines counted (``make check-floorplan`` on the layout of commit 3291a59).
+The aspect of the die is 1.015. On this outline the placed slice holds 7,812 um2 of cells, 62.0% of the core with the halos and engines counted (``make check-floorplan`` on the layout of commit 1d86cac).
 
 SRAM array
 ~~~~~~~~~~
@@ -173,9 +173,9 @@ Engines
 
 The engines stand in two rows of ``ENGINES``/2 (three by default) under the array, from 12.96 um above the core's south edge. Channels of 8.64 um between the columns and of 10.80 um between the rows carry the engine bus, which is broadcast to every engine's west edge, and the server IDs going north. Engine 0 is at the west end of the lower row.
 
-The position follows the data flow. The descriptor enters on the west edge, and the intake, hasher, key store and dispatch that feed the engines lie west of them, while only the decision stage lies east. With the engines centred under the array, the 55.3 um west of them held 3,260 um2 of cells at 57% of the strip, and the same width east of them held 472 um2 (8%). The engines are therefore shifted 17.28 um (eight rows of 2.16 um) east of the array's centre, to x 74.79 to 204.17 um. The west strip becomes 72.6 um wide, and the east strip, 38.1 um wide, still has about eight times the area its cells need.
+The position follows the data flow. The descriptor enters on the west edge, and the intake, hasher, key store and dispatch that feed the engines lie west of them, while only the decision stage lies east. With the engines centred under the array, the 55.3 um west of them held 3,260 um2 of cells at 57% of the strip, and the same width east of them held 472 um2 (8%). The engines are therefore shifted 17.28 um (eight rows of 2.16 um) east of the array's centre, to x 74.83 to 204.22 um. The west strip becomes 72.7 um wide, and the east strip, 38.0 um wide, still has about eight times the area its cells need.
 
-The channel between the rows carries the engine bus east to the columns and the lower engines' server IDs north, and holds part of the server-address logic. At 8.64 um it held most of the global-routing overflow. With the array raised, the 4.32 um gained are split between this channel and the one above the upper row, so that both are 10.80 um.
+The channel between the rows carries the engine bus east to the columns and the lower engines' server IDs north, and holds part of the server-address logic. At 8.64 um it held most of the global-routing overflow. With the array raised, the 4.32 um gained are split between this channel and the one above the upper row, so that both are 10.80 um (10.82 um and 10.78 um as placed).
 
 The bus turns onto M4 into 256 pins along every engine's west edge. A soft placement blockage 3.24 um wide along each west edge, outside the halo, keeps the placer from filling the tracks that these turns need. Global placement spreads the slice's cells to a density of 0.56, since they fill only about a quarter of the area that the macros and engines leave.
 
