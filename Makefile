@@ -302,11 +302,10 @@ own-checks-cases: own-simulation-cases
 
 # Proofs that surviving mutants change no output
 # Each proof pairs the original unit with the mutated copy and must pass; its twin with a real
-# fault added must fail. The intake's key-load proof found a counterexample and stays a listed
-# miss (doc/verification.rst, "Surviving mutants"): it runs on its own target, outside CI,
-# because it takes about 25 minutes and fails.
-MUTANT_PROOFS := m27_tap_bypass m29_decision_count m90_sram_read_q m99_sram_rdata m101_sram_rdata
-MUTANT_PROOFS_OPEN := m102_intake_key_load
+# fault added must fail. A proof that stops closing moves to MUTANT_PROOFS_OPEN, which runs on
+# its own target outside CI and stays a listed miss (doc/verification.rst, "Surviving mutants").
+MUTANT_PROOFS := m27_tap_bypass m29_decision_count m90_sram_read_q m99_sram_rdata m101_sram_rdata m102_intake_key_load m4_engine_clock_gate m29_engine_key_mux
+MUTANT_PROOFS_OPEN :=
 
 .PHONY: mutant-proofs mutant-proofs-open
 mutant-proofs:

@@ -105,7 +105,7 @@ Runs
      - Rate and latency, Transfers
      -
    * - ``drain``
-     - A key load, slot set, server write and unknown kind each right behind a lookup, for both slots. An affinity clear on an idle slice and one under traffic. A HASH_KEY and an AFFINITY_CLEAR with a migration accepted one edge before them and at the same edge: the migration does not survive either. Because HASH_KEY invalidates every affinity entry, the flow misses under the new key and still misses after the old key is reloaded. For rows 0, 1, 127, 128, 254 and 255, a migration accepted at the same edge as a clear and one edge before it must not survive an AFFINITY_CLEAR, a HASH_KEY with a new key (the flow is chosen to fall in the row under both keys, and a tuple whose new hash equals the flow's old hash must miss too) or a HASH_KEY that repeats the current key. A lookup accepted just before each of these clears must still hit. On an idle slice, a migration offered from edge 1, 2, 3 or 4 after a lone lookup must be accepted at that edge, and one offered after a configuration must wait for it. Then lookups and configurations of kinds 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'h06, 8'h07, 8'h0C, 8'hFF and the five operations alternate while migrations to one bank are offered in every cycle, and every migrated flow is looked up afterwards. A migration held through a whole clear is applied after it. The latency limit is asserted on every decision.
+     - A key load, slot set, server write and unknown kind each right behind a lookup, for both slots. An affinity clear on an idle slice and one under traffic. A HASH_KEY and an AFFINITY_CLEAR with a migration accepted one edge before them and at the same edge: the migration does not survive either. Because HASH_KEY invalidates every affinity entry, the flow misses under the new key and still misses after the old key is reloaded. For rows 0, 1, 127, 128, 254 and 255, a migration accepted at the same edge as a clear and one edge before it must not survive an AFFINITY_CLEAR, a HASH_KEY with a new key (the flow is chosen to fall in the row under both keys, and a tuple whose new hash equals the flow's old hash must miss too) or a HASH_KEY that repeats the current key. A lookup accepted just before each of these clears must still hit. On an idle slice, a migration offered from edge 1, 2, 3 or 4 after a lone lookup must be accepted at that edge, and one offered after a configuration must wait for it. Then lookups and configurations of kinds 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'h06, 8'h07, 8'h0C, 8'hFF and the five operations alternate while migrations to one bank are offered in every cycle, and every migrated flow is looked up afterwards. Next, KEY_LOAD, SLOT_SET, SERVER_WRITE, HASH_KEY, AFFINITY_CLEAR and kind 8'h42 are each sent alone on a quiet slice (no decision owed for 40 cycles), and each decision must be transferred at edge 7 after acceptance. The specification allows up to edge 32, so this check pins the intake's drain wait rather than a rule of the specification (see Surviving mutants). Last, a migration held through a whole clear is applied after it. The latency limit is asserted on every decision.
      - Configuration operations, Flow control, Ordering
      - R2, S1
    * - ``epoch``
@@ -217,7 +217,27 @@ Put the case file in ``tests/cases/`` in the format of the affinity model notes 
 Surviving mutants
 -----------------
 
-The sign-off mutant run of the slice leaves the seven mutants below alive against the bench. Five have a proof; two are open. A proof pairs the original unit with the mutated copy in a miter and must pass by induction; its twin task, with a real fault added to the mutated copy, must fail. ``make mutant-proofs`` runs the five closed proofs and their twins in CI (``tests/mutants/``); ``make mutant-proofs-open`` runs the proof of 102, which does not close; 24 has no proof.
+A mutant that survives the bench is answered either by a check that catches it or by a proof that it changes no port. A proof pairs the original unit with the mutated copy in a miter and must pass by induction. Its twin task, with a real fault added to the mutated copy, must fail. ``make mutant-proofs`` runs the eight proofs below and their twins in CI (``tests/mutants/``), in about 6 minutes on this machine. None is left for ``make mutant-proofs-open``. The proofs of units with S-boxes map the tables to logic after elaboration, because a table kept as a memory has free contents in the induction step.
+
+Sign-off still counts a proved mutant as a survivor, since its own proof gives up undecided after about a minute. The scores below are from the mutant check of ``signoff run signoff/qlb_slice.toml --only bench,mutants`` and of the same command for ``signoff/qlb_engine.toml``, on the bench and RTL of this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors in sign-off
+   * - Slice
+     - 28 of 30
+     - 16 of 20
+     - 27, 29, 90, 99, 101, 102, all proved
+   * - Engine
+     - 28 of 30
+     - 20 of 20
+     - 4, 29, both proved
+
+The slice's mutants are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -225,34 +245,51 @@ The sign-off mutant run of the slice leaves the seven mutants below alive agains
 
    * - Mutant
      - Change
-     - Why no port differs
-     - Status
+     - Effect at the ports
+     - Answer
    * - 24
-     - intake: ``drain_wait`` left out of ``config_quiet``
-     - Not settled. The two-cycle wait is there so that a migration accepted at the configuration's acceptance edge reaches the affinity queue before its idle flag is trusted. The bench offers migrations at that edge and the edges after it, and still does not kill the mutant, so either ``affinity_idle`` or ``migration_valid`` already covers those cycles or the runs miss the case. Neither was shown.
-     - open, a listed miss
+     - intake: ``drain_wait == 2'd0`` stuck at 1 in ``config_quiet``
+     - The decision of a configuration on a quiet slice is transferred at edge 5 instead of edge 7, and the readies return two edges early. No decision or table changes. The first quiet test falls in the cycle after the drain starts, and a migration accepted at the acceptance edge has entered the affinity queue by then, so ``affinity_idle`` is already low. ``lookup_timer`` covers every lookup.
+     - caught by ``drain`` (configurations on a quiet slice), which pins the implementation's latency, not the specification's
    * - 27
      - TAP: BYPASS register loaded in Select-DR-Scan instead of Capture-DR
-     - Every path from Select-DR-Scan to Shift-DR passes Capture-DR, which loads the register again, and the register is read only in Shift-DR.
+     - None. Every path from Select-DR-Scan to Shift-DR passes Capture-DR, which loads the register again, and the register is read only in Shift-DR.
      - proved (``m27_tap_bypass``)
    * - 29
      - decision queue: the count's top bit dropped from the next count
-     - The count never passes 15 while at most 16 accepted descriptors wait for their decision (Interface specification, Rate and latency). The proof assumes that bound, and the bench checks it at the ports in every run.
+     - None. The count never passes 15 while at most 16 accepted descriptors wait for their decision (Interface specification, Rate and latency). The proof assumes that bound, and the bench checks it at the ports in every run.
      - proved under the bound (``m29_decision_count``)
    * - 90
      - memory wrapper: read flag set on writes too
-     - The read data register is used only in the cycle after a read. The proof compares the ports in those cycles and the macro pins in every cycle.
+     - None. The read data register is used only in the cycle after a read. The proof compares the ports in those cycles and the macro pins in every cycle.
      - proved (``m90_sram_read_q``)
    * - 99, 101
      - memory wrapper: read data register enabled in every cycle
-     - As for 90: outside the cycle after a read the register's value is not used.
+     - None. As for 90, outside the cycle after a read the register's value is not used.
      - proved (``m99_sram_rdata``, ``m101_sram_rdata``)
    * - 102
-     - intake: ``key_load`` held through reset instead of cleared
-     - Not settled. The proof found a counterexample 32 cycles after reset, with ``port_rst_n`` falling, in which the key store's ``step`` and ``round`` counters differ between the copies. That breaks one of the internal relations that the miter asserts for induction, not a port comparison, so the proof is undecided: either the relation is too strong or the mutant can be seen. A bench run with a reset in the cycle of a key load would settle it and is not written yet.
-     - open, a listed miss
+     - intake: the reset term dropped from the logic of ``key_load``, so a KEY_LOAD whose apply cycle meets the first reset edge still pulses ``key_load`` in the cycle after that edge
+     - None. The key store, reset at the same edge, then expands the operand register, which the reset has cleared, into slot 0. It stores the round-10 key of the all-zero AES key, which the slot already holds after reset, 23 edges after the reset and long before the sweep lets a descriptor in. The proof follows the expansion against the zero key's schedule through the 32 cycles after each reset, in which the intake is held, and relates the copies afterwards.
+     - proved (``m102_intake_key_load``)
 
-The engine's own mutant run (``make bench-engine``, 28 of 30 caught) leaves two survivors, both open and listed as misses. Mutant 4 holds the enable of the engine's clock gate at 1; no reason or proof that no port changes has been written. Mutant 29 inverts bit 23 of the multiplexer in front of the key register (the ``key <= key_in`` assignment of ``qlb_engine``); the 400 decryptions of the engine bench do not see it, and why has not been analysed. A test that kills it, or a proof, is still to be written.
+The engine's own mutant run (``make bench-engine``) leaves the two mutants below, which the 400 decryptions of the engine bench cannot see. Both proofs hold ``scan_en`` at 0, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 44 20
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Answer
+   * - 4
+     - clock gate: enable held at 1
+     - None. The extra edges come only while the engine is idle, where they change the round-key register alone, and every step rewrites that register before a round reads it.
+     - proved (``m4_engine_clock_gate``)
+   * - 29
+     - key register: bit 23 of its next value inverted, the hold included (the ``key <= key_in`` assignment)
+     - None. The bit is wrong in odd steps and right again in even ones. Odd steps read only ``key[127:64]``, and the even steps, which read ``key[63:0]`` and step the schedule back, see the true key.
+     - proved (``m29_engine_key_mux``)
 
 Not covered
 -----------

@@ -124,6 +124,7 @@ module qlb_key_load_pair (
   end
 
   // Relate the copies' internal state, so that the proof closes by induction
+  // The intakes differ only in key_load, and only in the cycle after a reset edge.
   always_comb begin
     if (checking) begin
       assert (g_copy[0].g_original.u_intake.state == g_copy[1].g_mutant.u_intake.state);
@@ -135,21 +136,95 @@ module qlb_key_load_pair (
       assert (g_copy[0].g_original.u_intake.lookup_timer == g_copy[1].g_mutant.u_intake.lookup_timer);
       assert (g_copy[0].g_original.u_intake.desc_valid_q == g_copy[1].g_mutant.u_intake.desc_valid_q);
       assert (g_copy[0].g_original.u_intake.desc_q == g_copy[1].g_mutant.u_intake.desc_q);
+      assert (since_reset == 6'd0 || g_copy[0].key_load == g_copy[1].key_load);
     end
+  end
+
+  // Round keys of the all-zero AES key, as the key store holds them
+  // Each entry is {w0, w0^w1, w0^w1^w2, w0^w1^w2^w3, w3} of the round's key.
+  localparam logic [10:0][159:0] ZERO_SCHEDULE = '{
+    160'hb4ef5bcb_8a7db9da_a994e815_c61bf09b_6f8f188e,
+    160'hb1d4d8e2_3ba96138_26d2d2e6_6ab49ba7_4c664941,
+    160'h0ef90333_3550620b_a256680f_f34b9290_511dfa9f,
+    160'h21751787_1425758c_b88a1eb0_7e91ee2b_c61bf09b,
+    160'hec614b85_f8443e09_61bb373e_0b0fac99_6ab49ba7,
+    160'h7f2e2b88_876a1581_0ab0693a_f9fbfbaa_f34b9290,
+    160'hee06da7b_696ccffa_1cf28d48_62636363_7e91ee2b,
+    160'h90973450_f9fbfbaa_0b0fac99_00000000_0b0fac99,
+    160'h9b9898c9_62636363_f9fbfbaa_00000000_f9fbfbaa,
+    160'h62636363_00000000_62636363_00000000_62636363,
+    160'h00000000_00000000_00000000_00000000_00000000
+  };
+
+  // Follow the sweep window after each reset
+  // With the intake held, no configuration arrives, so the operands keep their reset value of
+  // 0. A key load that met the reset edge starts the mutant's key store on the all-zero key,
+  // one edge after the reset, and it stores that key's round-10 key into a slot that already
+  // holds it, 23 edges after the reset. The original key store stays idle throughout.
+  logic [5:0] expansion_cycle;
+
+  assign expansion_cycle = 6'd2 + {1'b0, g_copy[1].u_key_store.round, 1'b0} + {5'd0, g_copy[1].u_key_store.step};
+
+  always_comb begin
+    if (checking && since_reset < 6'd32) begin
+      assert (g_copy[0].g_original.u_intake.state == 3'd0);
+      assert (g_copy[0].g_original.u_intake.desc_valid_q == 1'b0);
+      assert (g_copy[0].g_original.u_intake.desc_ready_q == 1'b0);
+      assert (g_copy[0].g_original.u_intake.apply_wait == 2'd0);
+      assert (g_copy[0].config_slot == 1'b0);
+      assert (g_copy[0].config_operand == 320'd0);
+      assert (since_reset == 6'd0 || g_copy[0].key_load == 1'b0);
+      assert (!g_copy[0].slot_set);
+      assert (g_copy[0].slot_live == 2'b00 && g_copy[1].slot_live == 2'b00);
+      assert (g_copy[0].slot_config == 6'd0 && g_copy[1].slot_config == 6'd0);
+      assert (g_copy[0].slot_prefix == 14'd0 && g_copy[1].slot_prefix == 14'd0);
+      assert (g_copy[0].slot_key == {2{ZERO_SCHEDULE[10][159:128], ZERO_SCHEDULE[10][159:128] ^ ZERO_SCHEDULE[10][127:96],
+                                        ZERO_SCHEDULE[10][127:96] ^ ZERO_SCHEDULE[10][95:64], ZERO_SCHEDULE[10][31:0]}});
+      assert (g_copy[1].slot_key == g_copy[0].slot_key);
+      assert (!g_copy[0].u_key_store.loading && !g_copy[0].u_key_store.expanding && !g_copy[0].u_key_store.storing);
+      assert (!g_copy[1].u_key_store.loading || since_reset == 6'd1);
+      assert (!g_copy[1].u_key_store.expanding
+              || expansion_cycle == since_reset
+                 && g_copy[1].u_key_store.round <= 4'd9
+                 && {g_copy[1].u_key_store.running_sum[0], g_copy[1].u_key_store.running_sum[1],
+                     g_copy[1].u_key_store.running_sum[2], g_copy[1].u_key_store.running_sum[3],
+                     g_copy[1].u_key_store.last_word} == ZERO_SCHEDULE[g_copy[1].u_key_store.round]);
+      assert (!g_copy[1].u_key_store.storing
+              || since_reset == 6'd22
+                 && {g_copy[1].u_key_store.running_sum[0], g_copy[1].u_key_store.running_sum[1],
+                     g_copy[1].u_key_store.running_sum[2], g_copy[1].u_key_store.running_sum[3],
+                     g_copy[1].u_key_store.last_word} == ZERO_SCHEDULE[10]);
+      assert (since_reset != 6'd0
+              || !g_copy[1].u_key_store.loading && !g_copy[1].u_key_store.expanding && !g_copy[1].u_key_store.storing);
+    end
+  end
+
+  // The S-box register follows the last word in every expansion
+  always_comb begin
+    if (checking) begin
+      assert (!g_copy[0].u_key_store.expanding || !g_copy[0].u_key_store.step
+              || g_copy[0].u_key_store.substituted_q == g_copy[0].u_key_store.substituted_word);
+      assert (!g_copy[1].u_key_store.expanding || !g_copy[1].u_key_store.step
+              || g_copy[1].u_key_store.substituted_q == g_copy[1].u_key_store.substituted_word);
+    end
+  end
+
+  // Relate the key stores once the window has passed
+  // Step, round, target and sums are loaded at the start of every expansion, so they only
+  // need to agree while one runs.
+  always_comb begin
     if (checking && since_reset >= 6'd32) begin
-      assert (g_copy[0].key_load == g_copy[1].key_load);
       assert (g_copy[0].key_busy == g_copy[1].key_busy);
       assert (g_copy[0].u_key_store.loading == g_copy[1].u_key_store.loading);
       assert (g_copy[0].u_key_store.expanding == g_copy[1].u_key_store.expanding);
       assert (g_copy[0].u_key_store.storing == g_copy[1].u_key_store.storing);
-      assert (g_copy[0].u_key_store.step == g_copy[1].u_key_store.step);
-      assert (g_copy[0].u_key_store.round == g_copy[1].u_key_store.round);
-      assert (g_copy[0].u_key_store.target_slot == g_copy[1].u_key_store.target_slot);
-      assert (!g_copy[0].u_key_store.expanding && !g_copy[0].u_key_store.storing
-              || g_copy[0].u_key_store.running_sum == g_copy[1].u_key_store.running_sum
-                 && g_copy[0].u_key_store.last_word == g_copy[1].u_key_store.last_word);
-      assert (!g_copy[0].u_key_store.expanding || !g_copy[0].u_key_store.step
-              || g_copy[0].u_key_store.substituted_q == g_copy[1].u_key_store.substituted_q);
+      if (g_copy[0].u_key_store.expanding || g_copy[0].u_key_store.storing) begin
+        assert (g_copy[0].u_key_store.step == g_copy[1].u_key_store.step);
+        assert (g_copy[0].u_key_store.round == g_copy[1].u_key_store.round);
+        assert (g_copy[0].u_key_store.target_slot == g_copy[1].u_key_store.target_slot);
+        assert (g_copy[0].u_key_store.running_sum == g_copy[1].u_key_store.running_sum);
+        assert (g_copy[0].u_key_store.last_word == g_copy[1].u_key_store.last_word);
+      end
     end
   end
 
