@@ -1,7 +1,7 @@
 Slice verification
 ==================
 
-The slice is verified by one self-checking testbench, ``qlb_tb`` in ``tb/qlb_tb.sv``, which drives ``qlb_slice`` at its ports and checks everything that comes out of them. It was written from the Fjordic-QLB slice interface specification alone, without reading the RTL. The design instance is ``dut``. The bench overrides no parameter, reaches inside nothing, uses no DPI and writes no file, so the same bench runs on the RTL and on every netlist.
+The slice is verified by one self-checking testbench, ``qlb_tb`` in ``tb/qlb_tb.sv``, which drives ``qlb_slice`` at its ports and checks everything that comes out of them. It was written from the Fjordic-QLB slice interface specification alone, without reading the RTL. One later check in the ``drain`` run, the edge at which a quiet slice decides a configuration, holds the implementation rather than the specification; it was added to catch a surviving mutant (section Surviving mutants). The design instance is ``dut``. The bench overrides no parameter, reaches inside nothing, uses no DPI and writes no file, so the same bench runs on the RTL and on every netlist.
 
 Expected decisions come from the reference model, the package ``qlb_ref_model`` in ``tb/qlb_ref_model.sv``. It holds the two configuration slots with their AES-128 keys and server tables, the Toeplitz key, the 4-way affinity cache with its age stamps, and the epoch. A monitor samples every port at each rising edge of ``clk``. At each descriptor transfer it asks the model for the decision and queues it, at each migration transfer it updates the model, and at each decision transfer it compares ``dec_data`` with the head of the queue. Events of one edge are applied in the order that the specification's ordering table gives: the lookup first, then the migration, then the configuration.
 
