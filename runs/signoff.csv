@@ -18,16 +18,16 @@ qlb_slice,bench_decision_latency_cycles,31
 qlb_slice,bench_lookup_interval_cycles,3.999
 qlb_slice,bench_workload_end_ns,6835.4
 qlb_slice,bench_workload_start_ns,893.2
-qlb_slice,cell_area_um2,8004.32
+qlb_slice,cell_area_um2,8117.28
 qlb_slice,core_area_um2,56784.7
 qlb_slice,die_area_um2,58862.3
 qlb_slice,excepted_endpoints,14736
 qlb_slice,exceptions,19
-qlb_slice,hold_slack_ns,0.013605
+qlb_slice,hold_slack_ns,0.013969
 qlb_slice,max_delays_ns,10.7407
 qlb_slice,period_ns,0.7407
-qlb_slice,power_mw,176.059
-qlb_slice,setup_slack_ns,0.048655
+qlb_slice,power_mw,176.537
+qlb_slice,setup_slack_ns,0.028148
 qlb_slice,synth_cells,48338
 qlb_slice,timed_endpoints,92119
-qlb_slice,wire_length_um,589691
+qlb_slice,wire_length_um,603630
