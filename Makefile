@@ -299,6 +299,7 @@ own-checks-cases: own-simulation-cases
 	@$(call expect_exit,$(PYTHON) scripts/check_flow_slack.py tests/cases/flow_slack/negative_setup.summary --design qlb_engine --pending /dev/null,1,flow_slack_negative)
 	@$(call expect_exit,$(PYTHON) scripts/check_flow_slack.py tests/cases/flow_slack/garbled.summary --design qlb_engine --pending /dev/null,2,flow_slack_garbled)
 	@$(call expect_exit,$(call timing_run,scripts/select_paths.tcl,CORNER=SS SELECT_MODE=func BUILD_DIR=$(BUILD)/slice PLATFORM_DIR=$(PLATFORM)),1,select_paths_case_analysis)
+	@$(call expect_exit,$(PYTHON) scripts/drc_windows.py $(OWN_CASES) --def $(BUILD)/slice/final.def -o $(CHECKS_DIR)/cases/drc_windows.txt,2,drc_windows_no_layouts)
 
 # Proofs that surviving mutants change no output
 # Each proof pairs the original unit with the mutated copy and must pass; its twin with a real
@@ -343,6 +344,15 @@ select-paths: $(call last_output,slice)
 	  { $(call timing_run,scripts/select_paths.tcl,CORNER=$(corner) BUILD_DIR=$(BUILD)/slice PLATFORM_DIR=$(PLATFORM)) \
 	    > $(BUILD)/slice/select/$(corner).log 2>&1; status=$$?; grep -E '^select paths: (worst|tap)' $(BUILD)/slice/select/$(corner).log; \
 	    [ $$status -eq 0 ]; } && ) true
+
+# DRC windows drawn by sign-off runs of the slice
+# The report counts the windows but does not name them; the script places each window layout
+# that a run leaves behind. DRC_RUNS lists the runs' output folders.
+DRC_RUNS ?= $(BUILD)/slice/signoff_record
+
+.PHONY: drc-windows
+drc-windows: $(call last_output,slice)
+	@$(PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(BUILD)/slice/final.def -o $(BUILD)/slice/drc_windows.txt
 
 # Layout pictures
 .PHONY: pictures
