@@ -3,7 +3,7 @@ Integrating the slice
 
 The chip carries eight copies of ``qlb_slice``, one per 200G port. Each copy is a hard macro of 244.404 x 240.840 um that holds the 24 ``fakeram_256x64`` memories, six hardened ``qlb_engine`` blocks and the rest of the logic. It is placed between its parser on the west and its packet buffer on the east. This note gives you what you need to place, connect, clock, test and power a slice without reading the RTL.
 
-The signed-off layout is that of commit 3291a59, signed off as "slice sign-off 4" and "engine sign-off 3" in the table of runs (``runs/README.rst``). Figures taken from that layout name their run. Most come from the hand-off run (``runs/handoff.rst``), which wrote the package below from a build of that layout, and the pin, band and bump tables are generated from its abstract. The floorplan will change before tape-out, so after the rebuild you must run ``make handoff`` and ``make handoff-pins HANDOFF_PINS_RUN=...`` again and refresh every figure that names the hand-off run.
+The signed-off layout is the one that ``make layout`` builds at commit 1d86cac, with the array at the top of the core and an ECO stage after routing. It was signed off as "engine sign-off 4" (commit 1d86cac) and "slice sign-off 5" (commit 5718876, the same layout) in the table of runs (``runs/README.rst``). Figures taken from that layout name their run. Most come from the hand-off run (``runs/handoff.rst``), which wrote the package below from a build of that layout, and the pin, band and bump tables are generated from its abstract. If the layout is rebuilt, you must run ``make handoff`` and ``make handoff-pins HANDOFF_PINS_RUN=...`` again and refresh every figure that names the hand-off run.
 
 Hand-off package
 ----------------
@@ -41,7 +41,7 @@ The timing reports read the copied netlist, parasitics and constraints, one mode
 Placing the slice
 -----------------
 
-The descriptor pins are on the west edge (M4), the decision pins on the east edge (M4 and M6), and the migration, clock, reset, scan and TAP pins on the south edge (M5). Every port except ``dec_ready`` has a register next to its pin. ``dec_ready`` passes through about ten cells into the count of the decision queue (``u_decision.count``), and that path is the slice's worst, +42.5 ps at SS (hand-off run). The tables of ``integration_pins.rst`` give each group of pins with its layer and its positions.
+The descriptor pins are on the west edge (M4), the decision pins on the east edge (M4 and M6), and the migration, clock, reset, scan and TAP pins on the south edge (M5). Every port except ``dec_ready`` has a register next to its pin. ``dec_ready`` passes through thirteen cells into the count of the decision queue (``u_decision.count``), and that path is the slice's worst, +26.6 ps at SS (hand-off run). The tables of ``integration_pins.rst`` give each group of pins with its layer and its positions.
 
 The slice routes signals on M2 to M7, and its power mesh occupies M8 and M9. The abstract obstructs every layer over the whole slice except the M7 bands, which are open over the full height for the chip's port buses. Route those buses vertically inside the bands, and nothing else over the slice. The hand-off run checked that no M7 wire or via of the slice lies in a band. The floorplan places one band half way between each pair of mesh straps, at x = 12.5 + 25k um, and gives them a third of the M7 tracks (Fjordic-QLB floorplan, section M7 reservation).
 
@@ -70,16 +70,16 @@ The clock tree of the slice reaches the registers behind the ports with the inse
      - Skew at FF
    * - ``clk``
      - 888
-     - 261.8 ps (252.1 to 270.8)
-     - 18.8 ps
-     - 134.2 ps (128.4 to 141.9)
-     - 13.4 ps
+     - 262.5 ps (254.1 to 279.3)
+     - 25.2 ps
+     - 132.6 ps (125.2 to 142.8)
+     - 17.6 ps
    * - ``tck``
      - 20
-     - 241.8 ps (233.9 to 245.9)
-     - 12.1 ps
-     - 125.7 ps (122.1 to 130.6)
-     - 8.5 ps
+     - 232.2 ps (228.3 to 235.2)
+     - 6.9 ps
+     - 125.0 ps (122.0 to 130.7)
+     - 8.7 ps
 
 The port budgets count from the mean clock arrival at the slice's registers. Balance the chip's clock tree so that ``clk`` reaches the slice's pin earlier than the neighbouring parser's and packet buffer's registers by this insertion delay. An offset between the two sides comes out of the budget of the paths that it shortens.
 
@@ -134,32 +134,32 @@ A budget is the part of the cycle that the logic outside the slice uses, counted
      - ``clk``
      - 300 ps
      - the parser abuts the west edge
-     - 103.6 ps in, 199.0 ps out
-     - 15.5 ps in, 74.7 ps out
+     - 103.8 ps in, 178.3 ps out
+     - 19.8 ps in, 62.1 ps out
    * - ``dec_valid``, ``dec_data``, ``dec_ready``
      - ``clk``
      - 330 ps
      - the packet buffer lies just beyond the east edge
-     - 148.0 ps out, 42.5 ps in
-     - 36.4 ps out, 21.5 ps in
+     - 200.2 ps out, 26.6 ps in
+     - 38.2 ps out, 34.9 ps in
    * - ``mig_valid``, ``mig_data``, ``mig_ready``
      - ``clk``
      - 400 ps
      - the host interface is across the die
-     - 76.4 ps in, 114.6 ps out
-     - 18.6 ps in, 81.1 ps out
+     - 97.3 ps in, 113.6 ps out
+     - 24.0 ps in, 50.8 ps out
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``, falling edge
      - 5 ns
      - the TAP master changes ``tms`` and ``tdi`` on the falling edge and samples ``tdo`` on the rising edge
-     - 4,486.6 ps in, 4,770.2 ps out
-     - 10,011.4 ps in, 10,054.0 ps out
+     - 4,579.6 ps in, 4,710.6 ps out
+     - 10,019.5 ps in, 10,086.7 ps out
    * - ``scan_in``, ``scan_out``
      - ``clk``
      - 20% of the period (2 ns in shift)
      - the tester's pin skew and the chip's pads and wires
-     - 7,694.5 ps in, 7,552.9 ps out, in shift
-     - 16.9 ps in, 73.2 ps out
+     - 7,705.8 ps in, 7,604.5 ps out, in shift
+     - 29.3 ps in, 51.5 ps out
 
 The slack figures are from the hand-off run, in mode func for the functional and TAP ports and in mode shift for the scan ports' setup. ``rst_n`` and ``trst_n`` have no budget. The slice bounds ``rst_n`` to one ``clk`` cycle and ``trst_n`` to 10 ns from the pin. ``scan_en`` and ``test_mode`` are static within each test mode.
 
@@ -178,31 +178,31 @@ The slice is timed in five modes (func, shift, capture, mbist and tap) with the 
      - Hold at FF
    * - ``qlb_slice``
      - func, capture, mbist, tap
-     - +42.5
-     - +37.2
-     - +13.8
+     - +26.6
+     - +35.3
+     - +14.3
    * - ``qlb_slice``
      - shift
-     - +350.7
-     - +37.2
-     - +13.8
+     - +296.3
+     - +35.3
+     - +14.3
    * - ``qlb_engine``
      - func
      - +26.0
      - +40.3
-     - +14.0
+     - +14.9
    * - ``qlb_engine``
      - shift
      - +7,770.0
      - +40.3
-     - +14.0
+     - +14.9
 
-Sign-off extracts its own parasitics and read +48.7 ps of setup and +13.6 ps of hold at the slice, and +31.8 ps and +13.1 ps at the engine (slice sign-off 4, engine sign-off 3). Flat timing of both levels' netlists agrees with the levels' own figures (README, section Status).
+Sign-off extracts its own parasitics and read +28.1 ps of setup and +14.0 ps of hold at the slice, and +31.8 ps and +14.6 ps at the engine (slice sign-off 5, engine sign-off 4). Flat timing of both levels' netlists agrees with the levels' own figures within 10 ps (README, section Status).
 
 Scan and TAP access
 -------------------
 
-The slice has 24 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds 403 or 404 flops, among them one segment of 97 or 98 flops inside an engine, and the chains hold 30 lockup latches in all (``scan/qlb_slice_chains.txt`` of the hand-off run, the layout of commit 3291a59). Every ASAP7 scan flop inverts, so the definition gives the parity of each bit. Every ``clk`` flop is on a chain except the three of the reset synchronizer, and the TAP's ``tck`` flops are on none, so the TAP stays usable during scan. For scan, hold ``test_mode`` at 1, shift at up to 100 MHz with ``scan_en`` at 1, and capture at speed with ``scan_en`` at 0.
+The slice has 24 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds 403 or 404 flops, among them one segment of 97 or 98 flops inside an engine, and the chains hold 30 lockup latches in all (``scan/qlb_slice_chains.txt`` of the hand-off run, the layout of commit 1d86cac). Every ASAP7 scan flop inverts, so the definition gives the parity of each bit. Every ``clk`` flop is on a chain except the three of the reset synchronizer, and the TAP's ``tck`` flops are on none, so the TAP stays usable during scan. For scan, hold ``test_mode`` at 1, shift at up to 100 MHz with ``scan_en`` at 1, and capture at speed with ``scan_en`` at 0.
 
 The TAP is an IEEE 1149.1 controller. You can chain it behind the chip's TAP controller. Its instruction register is 4 bits long and captures 4'b0001.
 
@@ -237,7 +237,7 @@ To test the memories through the TAP:
 #. Capture BIST_STATUS once more and shift out all 218 bits, least significant first.
 #. Load BIST_CTRL with 0 before the next run.
 
-When the request reaches ``clk``, both readies fall and the slice drains. The controller then runs March C- with four data backgrounds on all 24 memories, sweeps every row to zero, sets done and raises the readies. A run took 10,534 ``clk`` cycles in the sign-off bench (slice sign-off 4). Both tables are empty afterwards, so you must configure the slice again.
+When the request reaches ``clk``, both readies fall and the slice drains. The controller then runs March C- with four data backgrounds on all 24 memories, sweeps every row to zero, sets done and raises the readies. A run took 10,534 ``clk`` cycles in the sign-off bench (slice sign-off 5). Both tables are empty afterwards, so you must configure the slice again.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ While done is 0 the whole register captures as 0. Memories 0 to 3 hold the serve
 Power
 -----
 
-The hand-off run simulated the routed netlists on the workload and on the BIST run and read a window of 2,000 cycles of each at TT, in the mode of the run. Its figures equal those of the power comparison at commit ebfcc61.
+The hand-off run simulated the routed netlists on the workload and on the BIST run and read a window of 2,000 cycles of each at TT, in the mode of the run.
 
 .. list-table::
    :header-rows: 1
@@ -270,40 +270,40 @@ The hand-off run simulated the routed netlists on the workload and on the BIST r
      - Rest of the slice
      - Clock network (inside the rows)
    * - functional workload
-     - 139.9 mW
+     - 140.4 mW
      - 90.5 mW
      - 23.0 mW
-     - 26.4 mW
-     - 7.6 mW
+     - 26.9 mW
+     - 8.0 mW
    * - BIST, March C- on all 24 memories
-     - 114.6 mW
+     - 115.1 mW
      - 90.6 mW
      - 0.1 mW
-     - 23.9 mW
-     - 6.0 mW
+     - 24.4 mW
+     - 6.4 mW
 
-The static drop budget is 2.0% of the supply for the slice and 0.4% inside each engine, at the workload's power. Sign-off read the drop at 176.1 mW, the workload's power with 1.5 mW added to each memory and each engine at the 4.041 mW of its own run.
+The static drop budget is 2.0% of the supply for the slice and 0.4% inside each engine, at the workload's power. Sign-off read the drop at 176.5 mW, the workload's power with 1.5 mW added to each memory and each engine at the 4.042 mW of its own run.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Sign-off (slice sign-off 4)
+     - Sign-off (slice sign-off 5)
      - Where
      - Estimate (hand-off run)
      - Where
    * - VDD
-     - 11.3 mV, 1.62%
-     - ``g_sram[11].u_wrap.u_ram`` (110.842, 170.208)
-     - 12.5 mV, 1.78%
-     - ``g_sram[11].u_wrap.u_ram`` (110.8, 170.2)
+     - 11.1 mV, 1.58%
+     - ``g_sram[11].u_wrap.u_ram`` (110.302, 174.528)
+     - 12.4 mV, 1.78%
+     - ``g_sram[12].u_wrap.u_ram`` (134.1, 174.5)
    * - VSS
-     - 11.1 mV, 1.59%
-     - ``_058898_`` (123.795, 214.38)
-     - 13.8 mV, 1.97%
-     - ``sram_clock_189942`` (124.0, 147.4)
+     - 11.9 mV, 1.70%
+     - ``rebuffer122`` (119.664, 238.14)
+     - 14.2 mV, 2.03%
+     - ``g_sram[20].u_wrap.u_ram`` (134.1, 217.3)
 
-The estimate solves the same mesh from the same bumps at 176.0 mW, formed from the power of every instance in the workload's window, with each engine as the sum of its cells and 1.5 mW added to each memory. It read 8% more than sign-off on VDD when the grid was first rebuilt (run record of the slice power grid), so take sign-off's figures as the drop and the estimate's as the place to look. Both VSS hot spots lie in the middle channel of the memory array, whose rows are fed only from the M5 straps over them. The engines read 0.18% on each rail in their own sign-off.
+The estimate solves the same mesh from the same bumps at 176.0 mW, formed from the power of every instance in the workload's window, with each engine as the sum of its cells and 1.5 mW added to each memory. Note that the estimate is weak on this layout. It reads 1.78% on VDD and 2.03% on VSS, the VSS figure over the 2.0% limit, while sign-off reads 1.58% and 1.70% on the same layout and passes. The estimate carries slightly less power than sign-off, yet reads 12% more on VDD and 19% more on VSS (8% more on VDD when the grid was first rebuilt, run record of the slice power grid), and its worst instances are not sign-off's. Take sign-off's figures as the drop, and the estimate only as a rough map of where it lies. Every hot spot of either figure lies in the northern third of the slice, where the memory array stands. The engines read 0.18% on each rail in their own sign-off (engine sign-off 4).
 
 Estimates
 ---------

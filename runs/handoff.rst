@@ -1,22 +1,24 @@
 Hand-off run
 ============
 
-``make handoff THREADS=4 HANDOFF_RECORD=none`` wrote the hand-off package of the slice from a build folder that holds the layout of commit 3291a59, both levels, as the table of runs lists it under "both levels by ``make layout`` from an empty build folder". The build's own flow summary of the slice reads the same figures as that row (WNS +43.3 ps, hold +13.8 ps). The run took 11.5 minutes with four threads. Its manifest names commit bc939f9, with the hand-off scripts not yet committed and other work under way in the tree. The commits made during the run changed the tools' make file, an own check and the constraints note, and none of the files that the hand-off reads or copies. An earlier run of the same target on commit 4aa925e gave the same figures.
+``make handoff THREADS=2`` wrote the hand-off package of the slice from a build folder that holds the layout of commit 1d86cac, both levels, as the table of runs lists it under "layout, new floorplan" (``make layout THREADS=4`` from an empty build folder, with the ECO stage after routing). That layout was signed off as engine sign-off 4 (commit 1d86cac) and slice sign-off 5 (commit 5718876). The build's own flow summaries read +27.4 ps of setup and +14.3 ps of hold at the slice, and +26.0 ps and +14.9 ps at the engine. The run took about 14 minutes with two threads. Its manifest names commit 22ca748 with four paths of the tree modified, documents only. The TAP map that it copies from the tree matches the commit's.
 
-The build folder held no sign-off record, so the IR report was written with ``HANDOFF_RECORD=none`` and quotes no sign-off figure. The sign-off's own drop check was not run either. Its ``ir`` check adds each engine's power from the engine's own sign-off record (``build/engine/signoff_record/report.json``, named in the slice's sign-off configuration), which only a whole sign-off run of the engine writes. The sign-off figures in the integration notes come from slice sign-off 4.
+The build folder now held both sign-off records, so the run took the default ``HANDOFF_RECORD`` (the slice's record) and the IR report quotes sign-off beside the estimate. This branch of the report had not run before.
+
+The run on the layout of commit 3291a59 that this one replaces is summarized at the end, with what it left unchecked.
 
 Views and abstract
 ------------------
 
-The views stage wrote the slice's Liberty at SS, TT and FF, one corner a session. Its abstract obstructs all of M7, so ``scripts/handoff_lef.py`` opens it over the bands that the floorplan keeps for the chip, after it has checked the routed DEF:
+The views stage wrote the slice's Liberty at SS, TT and FF, one corner a session, and ``scripts/handoff_lef.py`` opened the abstract over the bands after it had checked the routed DEF. The run's console output was not kept. Running the script again on the same inputs into a scratch file gave these lines and an abstract identical to the package's:
 
 .. code-block:: text
 
    handoff lef: 10 M7 bands from 8.404 to 241.596 um
-   handoff lef: 35160 M7 wires and vias in the nets, 0 of them in a band
-   handoff lef: M7 obstructed in 11 strips, open over 10 bands of 8.192 um
+   handoff lef: 30432 M7 wires and vias in the nets, 0 of them in a band
+   handoff lef: M7 obstructed in 11 strips, open over 10 bands of 8.192 um; wrote ...
 
-``make handoff-pins`` then wrote ``doc/integration_pins.rst`` from this abstract: 871 signal pins in 21 rows, 10 bands (33.5% of the width) and 25 bumps.
+``make handoff-pins`` then wrote ``doc/integration_pins.rst`` from the package's abstract: 871 signal pins in 21 rows, 10 bands and 25 bumps. The bands and bumps are unchanged. On the east edge the ``dec_data`` pins moved about 9 um north and ``dec_ready`` moved from M6 to M4. On the south edge the TAP pins moved about 15 um east, with ``tck`` now the first of them, and the ``scan_in`` pins now spread to 169.356 um.
 
 Timing
 ------
@@ -25,53 +27,62 @@ Each of the 14 sessions read the copied netlist, parasitics and one mode's const
 
 .. code-block:: text
 
-   qlb_engine func SS  setup_wns_ps 26.0 hold_wns_ps 40.3
-   qlb_engine func FF  hold_wns_ps 14.0
-   qlb_slice func SS   setup_wns_ps 42.5 hold_wns_ps 37.2 clk_port_insertion_ps 261.8 clk_port_skew_ps 18.8
-   qlb_slice func FF   hold_wns_ps 13.8 clk_port_insertion_ps 134.2 clk_port_skew_ps 13.4
-   qlb_slice shift SS  setup_wns_ps 350.7 hold_wns_ps 37.2
+   timing_summary qlb_engine func SS setup_wns_ps 26.0 setup_tns_ps 0.0 hold_wns_ps 40.3 hold_tns_ps 0.0 setup_port_groups 4 hold_port_groups 4
+   timing_summary qlb_engine func FF hold_wns_ps 14.9 hold_tns_ps 0.0 hold_port_groups 4
+   timing_summary qlb_slice func SS setup_wns_ps 26.6 setup_tns_ps 0.0 hold_wns_ps 35.3 hold_tns_ps 0.0 setup_port_groups 12 hold_port_groups 10 clk_port_insertion_ps 262.5 clk_port_skew_ps 25.2 tck_port_insertion_ps 232.2 tck_port_skew_ps 6.9
+   timing_summary qlb_slice func FF hold_wns_ps 14.3 hold_tns_ps 0.0 hold_port_groups 10 clk_port_insertion_ps 132.6 clk_port_skew_ps 17.6 tck_port_insertion_ps 125.0 tck_port_skew_ps 8.7
+   timing_summary qlb_slice shift SS setup_wns_ps 296.3 setup_tns_ps 0.0 hold_wns_ps 35.3 hold_tns_ps 0.0 setup_port_groups 12 hold_port_groups 10
 
-The capture, mbist and tap modes read the same figures as func. The engine's +26.0 ps and the slice's +13.8 ps of hold equal the flow's own. The slice's setup reads +42.5 ps in mode func against +43.3 ps in the flow's SDC. The worst path of the slice enters at ``dec_ready``, which passes through ten cells (the input buffer, eight gates and a hold buffer) into ``u_decision.count[2]``. Its capture clock arrives at 219.6 ps, while the input budget counts from 269.7 ps. The port budgets in mode func at SS:
+The capture, mbist and tap modes read the same slack as func. The engine's figures and the slice's +14.3 ps of hold equal the flow's own. The slice's setup reads +26.6 ps in mode func against +27.4 ps in the flow's SDC, and sign-off read +28.1 ps on its own parasitics. The worst path is the same in the hand-off run and in sign-off. It enters at ``dec_ready`` and passes through thirteen cells (the input buffer, eleven gates and a hold buffer) into ``u_decision.count[4]``. Its capture clock arrives at 226.9 ps, while the input budget counts from 267.2 ps. The port budgets in mode func at SS, from ``timing/slice_func_SS.rpt``:
 
 .. code-block:: text
 
    group              side   slack_ps
-   descriptor_in      in        103.6
-   decision_ready     in         42.5
-   migration_in       in         76.4
-   reset              in        666.2
+   descriptor_in      in        103.8
+   decision_ready     in         26.6
+   migration_in       in         97.3
+   reset              in        670.8
 
 Power and drop
 --------------
 
-The workload and BIST cases ran as in the power comparison and gave its figures again:
+The workload and BIST cases ran as in the power comparison, on the new layout's netlists:
 
 .. code-block:: text
 
-   power_case workload total_mw 139.876 memories_mw 90.480 engines_mw 22.964 top_mw 26.432 clock_mw 7.605
-   power_case bist total_mw 114.628 memories_mw 90.572 engines_mw 0.142 top_mw 23.913 clock_mw 5.972
+   power_case workload total_mw 140.358 memories_mw 90.465 engines_mw 22.963 top_mw 26.930 clock_mw 8.000 with_memory_extra_mw 176.358 annotated_pct 100.00
+   power_case bist total_mw 115.147 memories_mw 90.572 engines_mw 0.147 top_mw 24.427 clock_mw 6.375 with_memory_extra_mw 151.147 annotated_pct 100.00
 
-``scripts/handoff_instance_power.tcl`` then wrote the power of each of the 67,089 instances of the slice's layout from the workload's window, each engine as the sum of its 7,434 cells, and ``scripts/ir_estimate.tcl`` solved both rails from the bumps with 1.5 mW added to each memory:
+``scripts/handoff_instance_power.tcl`` then wrote the power of each of the 67,979 instances of the slice's layout from the workload's window, each engine as the sum of its cells, and ``scripts/ir_estimate.tcl`` solved both rails from the bumps with 1.5 mW added to each memory:
 
 .. code-block:: text
 
-   ir_estimate: 67089 of 67089 instances found, 175.9 of 175.9 mW, scaled by 1.000
-   ir_estimate: VDD worst drop 12.5 mV (1.78%) at g_sram\[11\].u_wrap.u_ram (110.8, 170.2)
-   ir_estimate: VSS worst drop 13.8 mV (1.97%) at sram_clock_189942 (124.0, 147.4)
+   ir_estimate: 67979 of 67979 instances found, 176.4 of 176.4 mW, scaled by 1.000
+   ir_estimate: VDD worst drop 12.4 mV (1.78%) at g_sram\[12\].u_wrap.u_ram (134.1, 174.5)
+   ir_estimate: VSS worst drop 14.2 mV (2.03%) at g_sram\[20\].u_wrap.u_ram (134.1, 217.3)
 
-=====  ===========================  =============================
-Rail   Sign-off, slice sign-off 4   Estimate, this run
-=====  ===========================  =============================
-VDD    11.3 mV, 1.62%, 176.1 mW     12.5 mV, 1.78%, 176.0 mW
-VSS    11.1 mV, 1.59%, 176.1 mW     13.8 mV, 1.97%, 176.0 mW
-=====  ===========================  =============================
+``power/ir.txt`` quotes the sign-off record beside it:
 
-The estimate stays above sign-off, as it did when the grid was rebuilt, and its VSS figure lies 0.03% under the limit. The VDD hot spot is the same memory in both.
+.. code-block:: text
+
+   VDD.log: Worstcase IR drop: 1.11e-02 V
+   VDD.log: Percentage drop  : 1.58 %
+   VSS.log: Worstcase IR drop: 1.19e-02 V
+   VSS.log: Percentage drop  : 1.70 %
+
+====  ===========================================  ===========================================
+Rail  Sign-off, slice sign-off 5, 176.5 mW         Estimate, this run, 176.0 mW
+====  ===========================================  ===========================================
+VDD   11.1 mV, 1.58%, ``g_sram[11].u_wrap.u_ram``  12.4 mV, 1.78%, ``g_sram[12].u_wrap.u_ram``
+VSS   11.9 mV, 1.70%, ``rebuffer122``              14.2 mV, 2.03%, ``g_sram[20].u_wrap.u_ram``
+====  ===========================================  ===========================================
+
+The estimate's VSS figure is over the 2.0% limit, while sign-off passes on the same layout with 0.30% to spare. The estimate carries slightly less power than sign-off, so its excess does not come from the load, and where it does come from has not been traced. It read 8% more than sign-off on VDD when the grid was first rebuilt and 11% more on the layout of commit 3291a59. On this layout it reads 12% more on VDD and 19% more on VSS, and its worst instances are no longer sign-off's. The estimate is therefore weak as a figure, and only the sign-off drop is quoted as the slice's. Every hot spot of either figure lies in the northern third of the slice, where the memory array now stands.
 
 Manifest
 --------
 
-``manifest.tsv`` lists every file of the folder but itself. Four comment lines give the commit (``git rev-parse HEAD``), whether the tree was clean or how many paths differed, the build folder and the sign-off record. A header line follows, then one tab-separated line a file:
+``manifest.tsv`` lists every file of the folder but itself, 52 files. Four comment lines give the commit (``git rev-parse HEAD``), whether the tree was clean or how many paths differed, the build folder and the sign-off record. A header line follows, then one tab-separated line a file:
 
 =======  ===============================================================
 Column   Contents
@@ -87,41 +98,69 @@ A few lines of it, with the build folder written as ``build`` and the checksums 
 
 .. code-block:: text
 
-   # commit bc939f92c2919edb913532915ffe447fca4366f9
-   # tree modified (30 paths differ from the commit)
+   # commit 22ca74814d4df33a591f801497a90d56983ca517
+   # tree modified (4 paths differ from the commit)
    # build build
-   # sign-off record none
+   # sign-off record build/slice/signoff_record
    file	bytes	sha256	run
-   engine/qlb_engine.gds	10501210	c9439ba5...91334530	finish of qlb_engine (build/engine/finish.run.json, end pass)
-   scan/qlb_slice_chains.txt	376554	9c74c7dc...7f434899	place of qlb_slice (build/slice/place.run.json, end pass)
-   slice/qlb_slice.lef	136815	08083fd1...f4d0a0f2	abstract_FF of qlb_slice (build/slice/abstract_FF.run.json, end pass), M7 bands opened by scripts/handoff_lef.py
-   timing/slice_func_SS.rpt	142146	5bb87caf...75baf602	scripts/handoff_timing.tcl, mode func, corner SS (build/handoff_work/timing_slice_func_SS.log)
+   engine/qlb_engine.gds	10501448	ab6e9175...f03639a7	finish of qlb_engine (build/engine/finish.run.json, end pass)
+   power/ir.txt	2480	7c700a52...92edaead	scripts/handoff_power.py from make handoff-power (build/handoff_work/power, build/handoff_work/ir)
+   scan/qlb_slice_chains.txt	376563	d801d7a5...6afff708	place of qlb_slice (build/slice/place.run.json, end pass)
+   slice/qlb_slice.lef	136853	90e00779...75498387	abstract_FF of qlb_slice (build/slice/abstract_FF.run.json, end pass), M7 bands opened by scripts/handoff_lef.py
+   timing/slice_func_SS.rpt	135900	f704a3ac...492f2f48	scripts/handoff_timing.tcl, mode func, corner SS (build/handoff_work/timing_slice_func_SS.log)
+
+Both GDS files and the engine's LEF and Liberty views carry the checksums that slice sign-off 5 recorded for its inputs.
+
+Against the run on the layout of commit 3291a59
+-----------------------------------------------
+
+The earlier run was ``make handoff THREADS=4 HANDOFF_RECORD=none`` on the layout of commit 3291a59, with its manifest naming commit bc939f9 and 30 paths differing. It took 11.5 minutes with four threads. The build folder then held no sign-off record, so its IR report quoted no sign-off figure and the sign-off's own drop check was not run on that build. Its sign-off figures came from slice sign-off 4.
+
+=====================================  ==============================  ==============================
+Figure                                 Layout of 3291a59               Layout of 1d86cac
+=====================================  ==============================  ==============================
+slice setup, func at SS                +42.5 ps                        +26.6 ps
+slice setup, shift at SS               +350.7 ps                       +296.3 ps
+slice hold at SS, at FF                +37.2 ps, +13.8 ps              +35.3 ps, +14.3 ps
+engine setup, hold at FF               +26.0 ps, +14.0 ps              +26.0 ps, +14.9 ps
+``clk`` at the ports, late at SS       261.8 ps, skew 18.8 ps          262.5 ps, skew 25.2 ps
+``clk`` at the ports, early at FF      134.2 ps, skew 13.4 ps          132.6 ps, skew 17.6 ps
+``dec_ready`` path                     ten cells                       thirteen cells
+M7 wires and vias, in a band           35,160, 0                       30,432, 0
+workload, BIST power                   139.9 mW, 114.6 mW              140.4 mW, 115.1 mW
+drop estimate, VDD and VSS             1.78%, 1.97%                    1.78%, 2.03%
+drop at sign-off, VDD and VSS          1.62%, 1.59% (sign-off 4)       1.58%, 1.70% (sign-off 5)
+=====================================  ==============================  ==============================
+
+The slice loses 15.9 ps of setup in the hand-off's timing, and sign-off lost 20.6 ps (+48.7 ps to +28.1 ps). On the new layout the ``dec_ready`` path has three more cells and is still the worst.
 
 Failure cases
 -------------
 
-``make handoff-cases`` gives each script a bad input and passes only when it stops with the exit named (2 for a report that cannot be made, 1 for a fault found):
+``make handoff-cases`` gives each script a bad input and passes only when it stops with the exit named (2 for a report that cannot be made, 1 for a fault found). It was not run again on this build, and the table is from the earlier run:
 
-=================================  ==============================================  ====  ==============================================================
-Case                               Bad input                                       Exit  Message
-=================================  ==============================================  ====  ==============================================================
-handoff_timing_missing_spef        slice timed with a SPEF that does not exist     2     cannot read .../missing.spef
-handoff_timing_wrong_spef          slice timed with the engine's SPEF              2     60849 loaded drivers have no parasitics
-handoff_timing_unclocked           engine mode file with no clock                  2     no setup path in mode func
-handoff_lef_wire_in_band           DEF with its first band widened to 25 um        1     in a band: via7_8_500_544_5_4_114_114 (24.033, 223.194)
-handoff_lef_opened_twice           abstract already opened over the bands          2     the obstruction does not cover the die on M7
-handoff_pins_no_band               abstract of the views stage, M7 closed          2     M7 is obstructed over the whole slice
-handoff_instances_missing_activity activity file that does not exist               2     no activity file
-handoff_power_no_case              power folder without the cases' logs            2     cannot read .../workload_power.log
-handoff_power_no_record            sign-off record that does not exist             2     no sign-off record at .../no_record
-handoff_manifest_stray             folder with a file of no known run              2     no run is known for notes.txt
-=================================  ==============================================  ====  ==============================================================
+===================================  ==============================================  ====  ==============================================================
+Case                                 Bad input                                       Exit  Message
+===================================  ==============================================  ====  ==============================================================
+handoff_timing_missing_spef          slice timed with a SPEF that does not exist     2     cannot read .../missing.spef
+handoff_timing_wrong_spef            slice timed with the engine's SPEF              2     60849 loaded drivers have no parasitics
+handoff_timing_unclocked             engine mode file with no clock                  2     no setup path in mode func
+handoff_lef_wire_in_band             DEF with its first band widened to 25 um        1     in a band: via7_8_500_544_5_4_114_114 (24.033, 223.194)
+handoff_lef_opened_twice             abstract already opened over the bands          2     the obstruction does not cover the die on M7
+handoff_pins_no_band                 abstract of the views stage, M7 closed          2     M7 is obstructed over the whole slice
+handoff_instances_missing_activity   activity file that does not exist               2     no activity file
+handoff_power_no_case                power folder without the cases' logs            2     cannot read .../workload_power.log
+handoff_power_no_record              sign-off record that does not exist             2     no sign-off record at .../no_record
+handoff_manifest_stray               folder with a file of no known run              2     no run is known for notes.txt
+===================================  ==============================================  ====  ==============================================================
 
-``make handoff-inputs`` also stopped on a build folder without ``final.odb``, and on the default record, which this build folder lacks.
+``make handoff-inputs`` also stopped on a build folder without ``final.odb``, and on the default record, which that build folder lacked.
 
 Not checked
 -----------
 
-* The branch of the IR report that quotes a sign-off record has not run, because no record was at hand.
+* The project's drop estimate reads VSS at 2.03%, over the 2.0% limit, and why it reads above sign-off has not been traced.
+* ``make handoff-cases`` has not been run on this build.
+* The console output of the run was not kept, so the abstract's lines above come from a second run of its script.
 * The chip-level view was not tried: no chip floorplan has placed the abstract or routed over the bands.
 * The copied ``sdc.tcl`` is the sign-off command's own file. A chip flow without it must provide ``at_mean_arrival``.
