@@ -137,7 +137,7 @@ The slice loses 15.9 ps of setup in the hand-off's timing, and sign-off lost 20.
 Failure cases
 -------------
 
-``make handoff-cases`` gives each script a bad input and passes only when it stops with the exit named (2 for a report that cannot be made, 1 for a fault found). It was not run again on this build, and the table is from the earlier run:
+``make handoff-cases`` gives each script a bad input and passes only when it stops with the exit named (2 for a report that cannot be made, 1 for a fault found). On this build, at commit 6f8ca67, all ten cases stopped as expected ("handoff: failure cases as expected"), with the messages below from the earlier run unchanged in kind:
 
 ===================================  ==============================================  ====  ==============================================================
 Case                                 Bad input                                       Exit  Message
@@ -160,7 +160,6 @@ Not checked
 -----------
 
 * The project's drop estimate reads VSS at 2.03%, over the 2.0% limit, and why it reads above sign-off has not been traced.
-* ``make handoff-cases`` has not been run on this build.
 * The console output of the run was not kept, so the abstract's lines above come from a second run of its script.
 * The chip-level view was not tried: no chip floorplan has placed the abstract or routed over the bands.
 * The copied ``sdc.tcl`` is the sign-off command's own file. A chip flow without it must provide ``at_mean_arrival``.
