@@ -194,6 +194,83 @@ Each row is a run that decided something. Setup figures are the worst slack at S
      -
      - 139.9 mW workload, 114.6 mW BIST (TT)
      - README, Power
+   * - ECO stage, first layout
+     - 4aa925e
+     - both
+     - GDS
+     - +26.0 / +29.2
+     - 0
+     - +14.9 / +14.4
+     -
+     - 0
+     -
+     - floorplan notes, ECO after routing
+   * - congestion trials A to J
+     - 4aa925e, 1d86cac
+     - slice
+     - global route
+     - +12.2 to +30.0
+     - 0
+     - +15.0
+     - 0 to 8 edges
+     -
+     -
+     - ``slice_congestion.rst``
+   * - layout, new floorplan
+     - 1d86cac
+     - both
+     - GDS
+     - +27.4 (slice), +26.0 (engine)
+     - 0
+     - +14.3, +14.9
+     - 1 edge (first and repaired)
+     - 0
+     - 62.0% of the core
+     - ``slice_congestion.rst``
+   * - engine sign-off 4
+     - 1d86cac
+     - engine
+     - SIGNOFF PASS, 28 checks
+     - +31.8
+     - 0
+     - +14.6
+     -
+     - 0 judged
+     - 821.5 um2
+     - ``excerpts/qlb_engine_signoff.txt``
+   * - slice record renewed
+     - 1d86cac
+     - slice
+     - ``--only placement,routing,power,ir,slack --record``
+     - +28.1
+     - 0
+     - +14.0
+     -
+     -
+     - IR 1.58% / 1.70% at 176.5 mW
+     - ``signoff.csv``
+   * - slice sign-off 5
+     - 5718876
+     - slice
+     - SIGNOFF PASS, 30 checks
+     - +28.1
+     - 0
+     - +14.0
+     -
+     - 0 judged
+     - IR 1.58% / 1.70% at 176.5 mW
+     - ``excerpts/qlb_slice_signoff.txt``
+   * - slice DRC, further seeds
+     - 1d86cac
+     - slice
+     - ``--only drc --seed N``, N = 1 to 8, each PASS
+     -
+     -
+     -
+     -
+     - 0 judged; 315 of 625 windows drawn with the sign-off run
+     -
+     - ``slice_drc_windows.rst``
 
 ``signoff.csv`` holds the figures that the sign-off command records, and its ``record`` check holds later runs to them.
 
