@@ -9,6 +9,9 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS ?= 4
+# Cores for the sign-off runs, apart from the layout's threads: a layout repeats exactly only
+# at a fixed thread count, and sign-off's figures do not depend on its cores.
+SIGNOFF_JOBS ?= $(THREADS)
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_DIR ?= /opt/signoff
@@ -99,7 +102,7 @@ FORCE:
 help:
 	@echo "Targets: tools model bench synth-engine synth-slice"
 	@echo "         floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL eco-LEVEL finish-LEVEL abstract-engine"
-	@echo "         layout early check-floorplan equivalence cells own-checks flat-timing ci signoff handoff handoff-pins handoff-cases pictures"
+	@echo "         layout early check-floorplan equivalence cells own-checks flat-timing ci signoff release handoff handoff-pins handoff-cases pictures"
 	@echo "         mutant-proofs mutant-proofs-open"
 
 # Tool versions
@@ -541,6 +544,15 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) layout
 	$(MAKE) equivalence cells
-	$(SIGNOFF) run -j $(THREADS) signoff/qlb_engine.toml --out $(BUILD)/engine/signoff_record
-	$(SIGNOFF) run -j $(THREADS) signoff/qlb_slice.toml --out $(BUILD)/slice/signoff_record
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/signoff_record
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice.toml --out $(BUILD)/slice/signoff_record
 	$(MAKE) own-checks flow-slack flat-timing
+	$(MAKE) power-compare
+	$(MAKE) handoff
+
+# The release bars on both levels, after make signoff on the same build: every check, and
+# nothing may be open. Each level writes to a folder of its own, so the sign-off records stay.
+.PHONY: release
+release:
+	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/release_record
+	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice.toml --out $(BUILD)/slice/release_record
