@@ -67,7 +67,8 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 |---|---|
 | `.ci/run` | the test command: a clean build and `make ci` (bench, coverage and mutants, synthesis, layout of both levels to GDS, flow slack, early sign-off, floorplan check, equivalence, own checks and their failure cases, the surviving-mutant proofs); 2,951 s (11 of 11 steps) on a clean clone of commit c6bd04b with an empty HOME, beside sign-off runs on the same machine |
 | `make synth layout` | synthesis and every layout stage of both levels, each rerun only when its inputs' content changes |
-| `make signoff` | rebuilds both levels and runs the whole sign-off of the engine, then the slice, then the own checks |
+| `make signoff` | rebuilds both levels and runs the whole sign-off of the engine, then the slice, then the own checks, flow slack, flat timing, the power comparison and `make handoff`; `THREADS` sets the layout's threads (4 repeats the signed-off layout), `SIGNOFF_JOBS` the sign-off runs' cores |
+| `make release` | after `make signoff` on the same build, the sign-off command's release bars on the engine and then the slice |
 | `make model` | the two Murphi models of the affinity ordering (needs Debian's `rumur`; outside CI) |
 | `make pictures` | layout pictures of both routed levels |
 | `make power-compare` | power of the routed slice on the workload and on the BIST run, compared |
