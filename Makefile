@@ -446,7 +446,11 @@ handoff-timing: handoff-inputs
 # Power of the workload and the BIST run, and the drop of each rail at the workload's power
 # The cases run as in the power comparison, in a folder of their own. The drop is the project's
 # estimate on the final layout, from the workload's power of every instance with each memory's
-# allowance added, and the sign-off record's drop is quoted beside it.
+# allowance added, and the sign-off record's drop is quoted beside it. OpenROAD solves it from
+# the final DEF: on the same grid and load, the layout tool's own solver read 4 to 12% more
+# drop than OpenROAD's, which sign-off runs (runs/handoff.rst).
+HANDOFF_IR_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEF) \
+  $(BUILD)/engine/views/qlb_engine.lef
 handoff-power: POWER_DIR := $(HANDOFF_WORK)/power
 handoff-power: handoff-inputs
 	@mkdir -p $(HANDOFF)/power $(POWER_DIR)/sim $(HANDOFF_WORK)/ir
@@ -460,8 +464,11 @@ handoff-power: handoff-inputs
 	@( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(BUILD)/slice ENGINE_BUILD=$(BUILD)/engine \
 	    POWER_ACTIVITY=$(POWER_DIR)/workload.vcd HANDOFF_INSTANCES=$(HANDOFF_WORK)/ir/instances.tsv PLATFORM_DIR=$(PLATFORM),$(HANDOFF_WORK)/ir/instances.log) )
 	@echo "handoff: drop of each rail"
-	@( $(call timing_script,scripts/ir_estimate.tcl,IR_DATABASE=$(BUILD)/slice/final.odb IR_POWER=$(HANDOFF_WORK)/ir/instances.tsv \
-	    IR_SOURCES=$(BUILD)/slice/power_sources.toml IR_OUT=$(HANDOFF_WORK)/ir,$(HANDOFF_WORK)/ir/estimate.log) )
+	@IR_DATABASE=$(BUILD)/slice/final.def IR_LEFS="$(HANDOFF_IR_LEFS)" IR_POWER=$(HANDOFF_WORK)/ir/instances.tsv \
+	  IR_SOURCES=$(BUILD)/slice/power_sources.toml IR_OUT=$(HANDOFF_WORK)/ir PLATFORM_DIR=$(PLATFORM) \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/ir_estimate.tcl > $(HANDOFF_WORK)/ir/estimate.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/ir/estimate.log; exit 1; }
+	@grep '^ir_estimate' $(HANDOFF_WORK)/ir/estimate.log
 	@$(PYTHON) scripts/handoff_power.py --power $(POWER_DIR) --estimate $(HANDOFF_WORK)/ir --record $(HANDOFF_RECORD) \
 	  --out $(HANDOFF)/power
 

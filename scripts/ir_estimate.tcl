@@ -20,6 +20,7 @@ set supply [setting IR_SUPPLY 0.7]
 set memory_power [setting IR_MEMORY_MW 1.5]
 set memory_master [setting IR_MEMORY_MASTER fakeram_256x64]
 set tile [setting IR_TILE 25.0]
+set feed_side [setting IR_FEED_UM 3.6]
 set ideal_layers [setting IR_IDEAL_LAYERS none]
 file mkdir $out_dir
 
@@ -135,30 +136,15 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# Collect the via centres on one layer of a net
-proc via_nodes {net layer} {
-  global node_cache
-  if {[info exists node_cache($net,$layer)]} {
-    return $node_cache($net,$layer)
-  }
-  set nodes {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-      if {[[$via getTopLayer] getName] eq $layer || [[$via getBottomLayer] getName] eq $layer} {
-        lappend nodes [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-    }
-  }
-  set node_cache($net,$layer) $nodes
-  return $nodes
-}
-
-# Turn each point into a square as wide as the strap under it
+# Turn each point on a strap into a square of IR_FEED_UM around it
+# The default of 3.6 um lies well inside the 16 um pad that each point stands under (three
+# points a pad, 6 um apart), and is the square that the sign-off run's drop script gives each
+# of its feed points. A square as narrow as the strap, stretched to the nearest via, fed less
+# of the mesh and read 6 to 8% more drop on the slice; squares left out where no via lay under
+# them read 6% more (runs/handoff.rst).
 proc point_box {block net layer x y} {
+  global feed_side
+  set half [expr {round($feed_side * [$block getDbUnitsPerMicron] / 2.0)}]
   set x [expr {round($x * [$block getDbUnitsPerMicron])}]
   set y [expr {round($y * [$block getDbUnitsPerMicron])}]
   foreach swire [$net getSWires] {
@@ -166,43 +152,10 @@ proc point_box {block net layer x y} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
         continue
       }
-      set left [$box xMin]
-      set low [$box yMin]
-      set right [$box xMax]
-      set high [$box yMax]
-      if {$x < $left || $x > $right || $y < $low || $y > $high} {
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
         continue
       }
-      set width [expr {min($right - $left, $high - $low)}]
-      set x0 [expr {min(max($x - $width / 2, $left), $right - $width)}]
-      set y0 [expr {min(max($y - $width / 2, $low), $high - $width)}]
-      set x1 [expr {$x0 + $width}]
-      set y1 [expr {$y0 + $width}]
-
-      # Stretch the square along its strap to the nearest via, since the solver
-      # drops a source that covers none of its nodes.
-      set nearest {}
-      foreach node [via_nodes $net $layer] {
-        lassign $node node_x node_y
-        if {$node_x < $left || $node_x > $right || $node_y < $low || $node_y > $high} {
-          continue
-        }
-        if {$node_x >= $x0 && $node_x <= $x1 && $node_y >= $y0 && $node_y <= $y1} {
-          return [list $x0 $y0 $x1 $y1]
-        }
-        set distance [expr {hypot($node_x - $x, $node_y - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-          set nearest [list $distance $node_x $node_y]
-        }
-      }
-      if {$nearest ne ""} {
-        lassign $nearest - node_x node_y
-        set x0 [expr {min($x0, $node_x - 1)}]
-        set y0 [expr {min($y0, $node_y - 1)}]
-        set x1 [expr {max($x1, $node_x + 1)}]
-        set y1 [expr {max($y1, $node_y + 1)}]
-      }
-      return [list $x0 $y0 $x1 $y1]
+      return [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
     }
   }
   return {}
@@ -244,7 +197,7 @@ foreach net_name $nets {
     incr fed
   }
   $pin setPlacementStatus FIRM
-  puts "ir_estimate: $net_name fed at $fed points"
+  puts [format "ir_estimate: %s fed at %d points, squares of %.2f um" $net_name $fed $feed_side]
 
   analyze_power_grid -net $net_name -voltage_file $out_dir/$net_name.voltage.csv
 
