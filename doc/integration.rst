@@ -3,7 +3,7 @@ Integrating the slice
 
 The chip carries eight copies of ``qlb_slice``, one per 200G port. Each copy is a hard macro of 244.404 x 240.840 um that holds the 24 ``fakeram_256x64`` memories, six hardened ``qlb_engine`` blocks and the rest of the logic. It is placed between its parser on the west and its packet buffer on the east. This note gives you what you need to place, connect, clock, test and power a slice without reading the RTL.
 
-The signed-off layout is the one that ``make layout`` builds at commit 1d86cac, with the array at the top of the core and an ECO stage after routing. It was signed off as "engine sign-off 4" (commit 1d86cac) and "slice sign-off 5" (commit 5718876, the same layout) in the table of runs (``runs/README.rst``). Figures taken from that layout name their run. Most come from the hand-off run (``runs/handoff.rst``), which wrote the package below from a build of that layout, and the pin, band and bump tables are generated from its abstract. If the layout is rebuilt, you must run ``make handoff`` and ``make handoff-pins HANDOFF_PINS_RUN=...`` again and refresh every figure that names the hand-off run.
+The signed-off layout is the one that ``make layout`` builds at commit 1d86cac, with the array at the top of the core and an ECO stage after routing. Release 1.0 was signed off on it in the release run of commit c2d12f8 (``runs/release_1_0.rst``), which rebuilt it from a clean checkout into an empty build folder with the same DEF and GDS checksums at both levels, and ran the whole sign-off and the release bars of both levels on it. Figures taken from that layout name their run. "The release run" is that run. "The hand-off run" is the ``make handoff`` step of the release run, which wrote the package below, and its figures equal those of the earlier hand-off run on the same layout (``runs/handoff.rst``). The pin, band and bump tables are generated from the abstract of that layout. If the layout is rebuilt, you must run ``make handoff`` and ``make handoff-pins HANDOFF_PINS_RUN=...`` again and refresh every figure that names the hand-off run.
 
 Hand-off package
 ----------------
@@ -197,7 +197,7 @@ The slice is timed in five modes (func, shift, capture, mbist and tap) with the 
      - +40.3
      - +14.9
 
-Sign-off extracts its own parasitics and read +28.1 ps of setup and +14.0 ps of hold at the slice, and +31.8 ps and +14.6 ps at the engine (slice sign-off 5, engine sign-off 4). Flat timing of both levels' netlists agrees with the levels' own figures within 10 ps (README, section Status).
+Sign-off extracts its own parasitics and read +28.1 ps of setup and +14.0 ps of hold at the slice, and +31.8 ps and +14.6 ps at the engine (the release run; the same in slice sign-off 5 and engine sign-off 4). Flat timing of both levels' netlists agrees with the levels' own figures within 10 ps (README, section Status).
 
 Scan and TAP access
 -------------------
@@ -237,7 +237,7 @@ To test the memories through the TAP:
 #. Capture BIST_STATUS once more and shift out all 218 bits, least significant first.
 #. Load BIST_CTRL with 0 before the next run.
 
-When the request reaches ``clk``, both readies fall and the slice drains. The controller then runs March C- with four data backgrounds on all 24 memories, sweeps every row to zero, sets done and raises the readies. A run took 10,534 ``clk`` cycles in the sign-off bench (slice sign-off 5). Both tables are empty afterwards, so you must configure the slice again.
+When the request reaches ``clk``, both readies fall and the slice drains. The controller then runs March C- with four data backgrounds on all 24 memories, sweeps every row to zero, sets done and raises the readies. A run took 10,534 ``clk`` cycles in the sign-off bench (release run). Both tables are empty afterwards, so you must configure the slice again.
 
 .. list-table::
    :header-rows: 1
@@ -282,28 +282,30 @@ The hand-off run simulated the routed netlists on the workload and on the BIST r
      - 24.4 mW
      - 6.4 mW
 
+The BIST run draws 0.82 times the workload's power (power comparison of the release run), so the grid that passes static drop at the workload's power also covers the BIST run. The memories' model charges the same energy for every clock whether a memory is enabled or not. Scaled by the share of enabled cycles (7.7% of the workload's, all of the BIST run's) with the 1.5 mW allowance, the BIST run reads 151.1 mW against the workload's 143.1 mW, still under the 176.5 mW at which the drop was computed.
+
 The static drop budget is 2.0% of the supply for the slice and 0.4% inside each engine, at the workload's power. Sign-off read the drop at 176.5 mW, the workload's power with 1.5 mW added to each memory and each engine at the 4.042 mW of its own run.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Sign-off (slice sign-off 5)
+     - Sign-off (release run)
      - Where
      - Estimate (hand-off run)
      - Where
    * - VDD
      - 11.1 mV, 1.58%
      - ``g_sram[11].u_wrap.u_ram`` (110.302, 174.528)
-     - 12.4 mV, 1.78%
-     - ``g_sram[12].u_wrap.u_ram`` (134.1, 174.5)
+     - 11.1 mV, 1.58%
+     - ``g_sram[11].u_wrap.u_ram`` (110.3, 174.5)
    * - VSS
      - 11.9 mV, 1.70%
      - ``rebuffer122`` (119.664, 238.14)
-     - 14.2 mV, 2.03%
-     - ``g_sram[20].u_wrap.u_ram`` (134.1, 217.3)
+     - 11.9 mV, 1.71%
+     - ``FILLER_873_2178`` (119.8, 238.1)
 
-The estimate solves the same mesh from the same bumps at 176.0 mW, formed from the power of every instance in the workload's window, with each engine as the sum of its cells and 1.5 mW added to each memory. Note that the estimate is weak on this layout. It reads 1.78% on VDD and 2.03% on VSS, the VSS figure over the 2.0% limit, while sign-off reads 1.58% and 1.70% on the same layout and passes. The estimate carries slightly less power than sign-off, yet reads 12% more on VDD and 19% more on VSS (8% more on VDD when the grid was first rebuilt, run record of the slice power grid), and its worst instances are not sign-off's. Take sign-off's figures as the drop, and the estimate only as a rough map of where it lies. Every hot spot of either figure lies in the northern third of the slice, where the memory array stands. The engines read 0.18% on each rail in their own sign-off (engine sign-off 4).
+The estimate in ``power/ir.txt`` solves the same mesh in OpenROAD from the same bumps at 176.0 mW, formed from the power of every instance in the workload's window, with each engine as the sum of its cells and 1.5 mW added to each memory. Each bump point feeds a 3.6 um square, inside the bump's 16 um pad. The two VSS rows name the same point of the rail, where the filler and ``rebuffer122`` read the same 11.9 mV in sign-off's solution too. The report also maps the worst drop in each 25 um tile. Every hot spot lies in the northern third of the slice, where the memory array stands. The engines read 0.18% on each rail in their own sign-off (release run). An earlier form of the estimate read 2.03% on VSS; the cause is in ``runs/handoff.rst``.
 
 Estimates
 ---------

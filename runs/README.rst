@@ -193,7 +193,7 @@ Each row is a run that decided something. Setup figures are the worst slack at S
      -
      -
      - 139.9 mW workload, 114.6 mW BIST (TT)
-     - README, Power
+     - integration notes, Power
    * - ECO stage, first layout
      - 4aa925e
      - both
@@ -271,6 +271,52 @@ Each row is a run that decided something. Setup figures are the worst slack at S
      - 0 judged; 315 of 625 windows drawn with the sign-off run
      -
      - ``slice_drc_windows.rst``
+   * - release run: engine sign-off 5
+     - c2d12f8
+     - engine
+     - SIGNOFF PASS, 28 checks
+     - +31.8
+     - 0
+     - +14.6
+     -
+     - 0 judged
+     - 821.5 um2
+     - ``release_1_0.rst``, ``excerpts/qlb_engine_signoff.txt``
+   * - release run: slice sign-off 6
+     - c2d12f8
+     - slice
+     - SIGNOFF PASS, 30 checks
+     - +28.1
+     - 0
+     - +14.0
+     -
+     - 0 judged, 125 of 625 windows
+     - IR 1.58% / 1.70% at 176.5 mW
+     - ``release_1_0.rst``, ``excerpts/qlb_slice_signoff.txt``
+   * - release run: hand-off package
+     - c2d12f8
+     - slice
+     - ``make handoff``, 52 files
+     - +26.6
+     - 0
+     - +14.3
+     -
+     -
+     - drop estimate 1.58% / 1.71%
+     - ``handoff.rst``
+   * - release run: release bars
+     - c2d12f8
+     - both
+     - SIGNOFF PASS with ``--release``, 28 and 30 checks
+     - +31.8 / +28.1
+     - 0
+     - +14.6 / +14.0
+     -
+     - 0 judged
+     -
+     - ``release_1_0.rst``, ``excerpts/*_release.txt``
+
+Each file in ``excerpts/`` holds the latest run of its kind, now the release run's. The excerpt that an earlier row names is that file as it stood in the commit that added the row.
 
 ``signoff.csv`` holds the figures that the sign-off command records, and its ``record`` check holds later runs to them.
 

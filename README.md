@@ -8,13 +8,13 @@ The picture shows the routed slice of the run in the table below: the 24 memorie
 
 ## Status
 
-The figures below come from one layout: both levels built from an empty build folder by `make layout THREADS=4` at commit 1d86cac (the floorplan of the congestion run record and the new ECO stage), with the whole sign-off of the engine and then of the slice run on it (excerpts in `runs/excerpts/`, rows in `runs/README.rst`), and the project's own checks on the same build. Later commits change only tests, documents and records, which no layout stage reads.
+The figures below come from the release run of commit c2d12f8 (`runs/release_1_0.rst`): a clean checkout and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=8` (both levels rebuilt to GDS, the whole sign-off of the engine and then the slice with the record check comparing, the own checks, flat timing, the power comparison and the hand-off package), then `make release`. The run rebuilt the layout of commit 1d86cac exactly (the same DEF and GDS checksums at both levels). Later commits change only documents and run records.
 
-**Signed off:** `qlb_engine`, SIGNOFF PASS (28 checks); `qlb_slice`, SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF). The record check compared both runs with `runs/signoff.csv`; the slice's slack, area, wire length and power figures were renewed first (`--only placement,routing,power,ir,slack --record`), because the new floorplan moved them. `signoff/pending` is empty.
+**Signed off:** `qlb_engine`, SIGNOFF PASS (28 checks); `qlb_slice`, SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF). Both passed the sign-off command's release bars too (`signoff run --release`, with nothing open), with the same checks and figures. `signoff/pending` is empty.
 
-**RTL freeze** is declared on the RTL of commit 3291a59, unchanged since. The outline is frozen with it, and the locked limits now hold it as a goal on `die_area_um2` at both levels: die 244.404 x 240.840 um (58,862 um2), core 240.084 x 236.520 um (56,785 um2), aspect 1.015 (`doc/floorplan.rst`, section Slice). Inside that outline the array now stands at the top of the core, its channels are 7.08 um, and the engines sit 17.28 um east of the centre with 10.8 um channels (`runs/slice_congestion.rst`). A later RTL change needs a reason from a report, a review or a failing test, and is listed with it.
+**RTL freeze** is declared on the RTL of commit 3291a59, unchanged since, and the outline is frozen with it: die 244.404 x 240.840 um (58,862 um2), core 240.084 x 236.520 um, held by the locked limits as a goal on `die_area_um2` at both levels (`doc/floorplan.rst`).
 
-| Target | Limit | Measured |
+| Target | Limit | Measured (release run) |
 |---|---|---|
 | `clk` setup slack at SS, 5% OCV, 22 ps uncertainty, all five modes | at least 0 at 740.7 ps | slice +28.1 ps, engine +31.8 ps |
 | hold slack at FF (SS and TT too), 8 ps uncertainty | at least 0 | slice +14.0 ps, engine +14.6 ps |
@@ -23,41 +23,38 @@ The figures below come from one layout: both levels built from an empty build fo
 | sustained lookup interval (six engines) | at most 4.0 cycles | 3.999 cycles |
 | decision latency without back-pressure | at most 32 cycles | 31 cycles |
 | BIST run on all 24 memories | under 50,000 cycles | 10,534 cycles, fault named by the status |
-| static IR drop, slice / engine | 2.0% / 0.4% | 1.58% VDD, 1.70% VSS at 176.5 mW, bumps as sources / 0.18% VDD, 0.18% VSS |
+| static IR drop, slice / engine | 2.0% / 0.4% | 1.58% VDD, 1.70% VSS at 176.5 mW, bumps as sources / 0.18% on each rail |
 | SLVT share of all cells | at most 25% | 7.7% |
 | hold buffers | under 7% of cell area | 3.13% slice, 1.42% engine |
 | scan chains | 24, lengths within 2 flops | 24 chains of 403 to 404 flops, 30 lockup latches, shift simulated through every chain of the routed netlist |
 | outline | die area at most 58,863 um2 (slice), 1,413 um2 (engine) | 58,862 um2, 1,412.5 um2 |
 | utilization with halos and engines | 62% starting | 62.0% placed |
 | M7 tracks reserved | one third | 33.5% (10 bands of 128 tracks) |
-| global routing before detailed routing | no overflow | 1 gcell edge over its adjusted capacity by one track (was 59), see Open items |
-| DRC (kit deck) | no class of error beyond a stock block's | none judged in any of the nine draws (the sign-off run and seeds 1 to 8), which together covered 315 of the 625 windows |
-| equivalence of the routed netlists with the RTL | equivalent | EQUIVALENT at both levels (`make equivalence` in the CI run of commit 2dfeffd, which rebuilt the same layout) |
+| global routing before detailed routing | no overflow | 1 gcell edge over its adjusted capacity by one track (open, below) |
+| DRC (kit deck) | no class of error beyond a stock block's | none judged; 315 of the 625 windows checked over nine draws (open, below) |
+| equivalence of the routed netlists with the RTL | equivalent | EQUIVALENT at both levels |
 | BIST run in simulation of the routed netlist | passes | passes, with each of three injected faults named (sign-off gatesim, final netlist) |
 | four-state reset simulation | no control output unknown after reset | 0 unknown samples |
-| coverage of RTL lines and branches | 90% | 99.3% of lines, 99.7% of branches (sign-off coverage check) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 (93%), 16 of 20 (80%); engine 28 of 30 (93%), 20 of 20; every survivor at both levels has a closed proof that it changes no port in the cycles where the slice uses it (`make mutant-proofs`, 8 proofs, each with a failing twin) |
-| size | about 80,000 cells | 86,605 cells in all levels (sign-off levels check) |
+| coverage of RTL lines and branches | 90% | 99.3% of lines, 99.7% of branches |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 (93%), 16 of 20 (80%); engine 28 of 30 (93%), 20 of 20; each survivor has a closed proof (`make mutant-proofs`) |
+| power, workload and BIST run (TT) | BIST within the grid's budget | 140.4 mW and 115.1 mW (ratio 0.82), under the 176.5 mW of the drop check |
+| size | about 80,000 cells | 86,605 cells in all levels |
 
-Open items and what is not done yet:
+## Release 1.0
 
-- Global routing ends with one gcell edge over its adjusted capacity by one track, in the array's central channel of the lowest row, both in the first route and after repair (59 and 28 edges on the frozen outline). The edge has free tracks without the layer adjustments, and detailed routing left no violation; wider array channels moved the last edge elsewhere (`runs/slice_congestion.rst`).
-- DRC: the deck ran on 315 of the 625 windows over nine draws, all clean; the other 310 windows are unchecked, because the draws favour some windows and each costs about 45 minutes (`runs/slice_drc_windows.rst`).
-- The slice-24 mutant is caught by a bench check that holds the implementation's configuration latency (edge 7 on a quiet slice), which the specification leaves free up to 32 cycles (`doc/verification.rst`).
-- Memory figures rest on the kit's typical-only `fakeram_256x64` model and are estimates, and its Liberty charges the same energy for every clock whether a memory is accessed or not.
-- Hand-off: `make handoff` built the whole package from this signed-off layout (`runs/handoff.rst`, `doc/integration.rst`). Its own IR estimate reads VSS 2.03%, over the 2.0% limit, where sign-off reads 1.70%; the cause of the gap is not traced, and sign-off's figure is the one signed off. `make handoff-cases` passes on this build (ten failure cases as expected). The release run (`make signoff`, then `signoff run --release`) is not done.
+Release 1.0 is tagged `v1.0`. It hands over the slice at full size, with its six engines, as the package that `make handoff` writes (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, timing, IR and power reports, scan chains, TAP map and a manifest), described in `doc/integration.rst`.
+
+Signed off: both levels, in every mode and corner of the specification, under the release bars of the sign-off command, and the project's own checks of the targets that sign-off does not measure (`doc/own_checks.rst`).
+
+Open, with the reason:
+
+- DRC: the deck has run on 315 of the slice's 625 windows over nine draws, all clean, and the other 310 are unchecked. Each draw takes about 45 minutes and favours some windows (`runs/slice_drc_windows.rst`).
+- Global routing ends with one gcell edge over its adjusted capacity by one track, in the array's central channel. It has free tracks without the layer adjustments, and detailed routing left no violation; wider channels moved the edge elsewhere (`runs/slice_congestion.rst`).
+- The slice-24 mutant is caught by a check of the implementation's configuration latency (edge 7 on a quiet slice), which the specification leaves free up to 32 cycles (`doc/verification.rst`).
+- No chip floorplan has yet placed the abstract or routed over its M7 bands.
 - `make model` runs outside CI by design; its last run passed (`doc/model.rst`).
 
-### Power: workload and BIST run
-
-`make power-compare` on the routed netlists of this layout (TT, 2,000-cycle windows simulated in the routed netlists, each run's activity read in its own mode):
-
-| Run | Total | Memories | Engines | Rest of the slice | Clock network (inside the rows) |
-|---|---|---|---|---|---|
-| functional workload | 140.4 mW | 90.5 mW | 23.0 mW | 26.9 mW | 8.0 mW |
-| BIST (March C-, all 24 memories) | 115.1 mW | 90.6 mW | 0.1 mW | 24.4 mW | 6.4 mW |
-
-The BIST run draws 0.82 times the workload's power, so the grid that passes static IR on the workload (sign-off: 177 mW with a memory allowance of 1.5 mW each) also covers the BIST run. The memories' Liberty charges the same energy for every clock whether a memory is enabled or not (7.7% of the workload's memory cycles are enabled, 100% of the BIST run's); scaled by the enable share with the 1.5 mW allowance, the BIST run reads 151.1 mW against the workload's 143.1 mW, still under the 177 mW that the IR check used. Both memory figures are estimates from a typical-only model.
+Estimates: the memories have only a typical-corner model (`fakeram_256x64`), so every memory path, the memories' power (which the model charges for every clock, enabled or not) and the drop computed at that power are estimates (`doc/integration.rst`, section Estimates).
 
 ## Using the repository
 
@@ -95,3 +92,4 @@ Put `build/` where you like (it may be a link to a cache folder); nothing in it 
 | `doc/design_review.rst` | the design review table |
 | `doc/integration.rst` | notes for chip integration |
 | `runs/README.rst` | the table of runs and their records |
+| `runs/release_1_0.rst` | the release 1.0 run: commands, verdicts, figures and step times |
