@@ -315,6 +315,17 @@ Each row is a run that decided something. Setup figures are the worst slack at S
      - 0 judged
      -
      - ``release_1_0.rst``, ``excerpts/*_release.txt``
+   * - CI, ``.ci/run`` on a clean clone with an empty ``HOME``
+     - c2d12f8
+     - both
+     - 11 of 11 steps passed, 2,598 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using the repository
 
 Each file in ``excerpts/`` holds the latest run of its kind, now the release run's. The excerpt that an earlier row names is that file as it stood in the commit that added the row.
 

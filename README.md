@@ -62,7 +62,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci` (bench, coverage and mutants, synthesis, layout of both levels to GDS, flow slack, early sign-off, floorplan check, equivalence, own checks and their failure cases, the surviving-mutant proofs); 2,951 s (11 of 11 steps) on a clean clone of commit c6bd04b with an empty HOME, beside sign-off runs on the same machine |
+| `.ci/run` | the test command: a clean build and `make ci` (bench, coverage and mutants, synthesis, layout of both levels to GDS, flow slack, early sign-off, floorplan check, equivalence, own checks and their failure cases, the surviving-mutant proofs); 2,598 s (11 of 11 steps) on a clean clone of commit c2d12f8, the release run's, with an empty HOME and no other run on the machine |
 | `make synth layout` | synthesis and every layout stage of both levels, each rerun only when its inputs' content changes |
 | `make signoff` | rebuilds both levels and runs the whole sign-off of the engine, then the slice, then the own checks, flow slack, flat timing, the power comparison and `make handoff`; `THREADS` sets the layout's threads (4 repeats the signed-off layout), `SIGNOFF_JOBS` the sign-off runs' cores |
 | `make release` | after `make signoff` on the same build, the sign-off command's release bars on the engine and then the slice |
