@@ -85,6 +85,15 @@ stage_input = $(if $(filter synth,$(call previous,$(1),$(2))),$(BUILD)/$(1)/synt
 last_netlist = $(BUILD)/$(1)/$(or $(lastword $(foreach stage,$(STAGES_$(1)),$(NETLIST_$(stage)))),synth.v)
 last_output = $(if $(STAGES_$(1)),$(BUILD)/$(1)/$(OUTPUT_$(lastword $(STAGES_$(1)))),$(BUILD)/$(1)/synth.v)
 
+# The slice build that the own checks, flat timing, power and the hand-off read
+# By default it is the release 1.0 build. The ECO's targets point these at the ECO's build,
+# its layout stages and its patched sources.
+SLICE_BUILD ?= $(BUILD)/slice
+SLICE_LEVEL ?= slice
+SLICE_SOURCES ?= .
+level_build = $(if $(filter slice,$(1)),$(SLICE_BUILD),$(BUILD)/$(1))
+checked_netlist = $(call level_build,$(1))/final.v
+
 # Sources of a layout stage
 # The stage script and the project's scripts that it sources, found by the stamp.
 layout_sources = --sources flow/$(1)/$(2).tcl --sources tools/hooks/stage.tcl \
@@ -268,17 +277,17 @@ scan-chains: $(addprefix scan-chains-,$(LEVELS))
 
 slvt-share: $(call last_output,slice) $(call last_output,engine)
 	@echo "SLVT share: qlb_slice with its engines"
-	$(PYTHON) scripts/check_slvt_share.py $(call last_netlist,slice) $(call last_netlist,engine) --limit $(SLVT_LIMIT)
+	$(PYTHON) scripts/check_slvt_share.py $(call checked_netlist,slice) $(call last_netlist,engine) --limit $(SLVT_LIMIT)
 
 define own_check_rules
 .PHONY: hold-buffers-$(1) scan-chains-$(1)
 hold-buffers-$(1): $(sort $(call last_output,$(1)) $(if $(filter slice,$(1)),$(call last_output,engine)))
 	@echo "hold buffers: $(TOP_$(1))"
-	$(PYTHON) scripts/check_hold_buffers.py $(call last_netlist,$(1)) $(HOLD_OPTIONS_$(1)) --limit $(HOLD_LIMIT) $(HOLD_UNREPAIRED)
+	$(PYTHON) scripts/check_hold_buffers.py $(call checked_netlist,$(1)) $(HOLD_OPTIONS_$(1)) --limit $(HOLD_LIMIT) $(HOLD_UNREPAIRED)
 
 scan-chains-$(1): $(sort $(call last_output,$(1)) $(if $(filter slice,$(1)),$(call last_output,engine)))
 	@echo "scan chains: $(TOP_$(1))"
-	$(PYTHON) scripts/check_scan_chains.py $(call last_netlist,$(1)) $(BUILD)/$(1)/scan_chains.txt \
+	$(PYTHON) scripts/check_scan_chains.py $(call checked_netlist,$(1)) $(call level_build,$(1))/scan_chains.txt \
 	  --chains-expected $(SCAN_CHAINS_$(1)) --max-spread $(SCAN_BALANCE) $(SCAN_OPTIONS_$(1))
 endef
 
@@ -331,9 +340,9 @@ FLAT_CORNERS := SS FF
 
 .PHONY: flat-timing
 flat-timing: $(call last_output,slice) $(call last_output,engine)
-	@mkdir -p $(BUILD)/slice/flat
+	@mkdir -p $(SLICE_BUILD)/flat
 	@$(foreach corner,$(FLAT_CORNERS),echo "flat timing: qlb_slice $(corner)" && \
-	  ( $(call timing_script,scripts/flat_timing.tcl,CORNER=$(corner) BUILD_DIR=$(BUILD)/slice PLATFORM_DIR=$(PLATFORM),$(BUILD)/slice/flat/$(corner).log) ) && ) true
+	  ( $(call timing_script,scripts/flat_timing.tcl,CORNER=$(corner) BUILD_DIR=$(SLICE_BUILD) PLATFORM_DIR=$(PLATFORM),$(SLICE_BUILD)/flat/$(corner).log) ) && ) true
 
 # BIST select paths
 # Each wrapper's select register changes at every BIST start and end. Its own paths to the
@@ -342,10 +351,10 @@ SELECT_CORNERS := SS FF
 
 .PHONY: select-paths
 select-paths: $(call last_output,slice)
-	@mkdir -p $(BUILD)/slice/select
+	@mkdir -p $(SLICE_BUILD)/select
 	@$(foreach corner,$(SELECT_CORNERS),echo "select paths: qlb_slice tap $(corner)" && \
-	  { $(call timing_run,scripts/select_paths.tcl,CORNER=$(corner) BUILD_DIR=$(BUILD)/slice PLATFORM_DIR=$(PLATFORM)) \
-	    > $(BUILD)/slice/select/$(corner).log 2>&1; status=$$?; grep -E '^select paths: (worst|tap)' $(BUILD)/slice/select/$(corner).log; \
+	  { $(call timing_run,scripts/select_paths.tcl,CORNER=$(corner) BUILD_DIR=$(SLICE_BUILD) PLATFORM_DIR=$(PLATFORM)) \
+	    > $(SLICE_BUILD)/select/$(corner).log 2>&1; status=$$?; grep -E '^select paths: (worst|tap)' $(SLICE_BUILD)/select/$(corner).log; \
 	    [ $$status -eq 0 ]; } && ) true
 
 # DRC windows drawn by sign-off runs of the slice
@@ -378,10 +387,10 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_TIMING_CORNERS := SS FF
 HANDOFF_MODES_slice := func shift capture mbist tap
 HANDOFF_MODES_engine := func shift
-HANDOFF_RECORD ?= $(BUILD)/slice/signoff_record
-HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,final.odb final.def final.v final.spef final.gds scan_chains.txt)) \
+HANDOFF_RECORD ?= $(SLICE_BUILD)/signoff_record
+HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(addprefix $(call level_build,$(level))/,final.odb final.def final.v final.spef final.gds scan_chains.txt)) \
   $(BUILD)/engine/views/qlb_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/engine/views/qlb_engine_$(corner).lib) \
-  $(BUILD)/slice/power_sources.toml
+  $(SLICE_BUILD)/power_sources.toml
 
 # The target packs the build as it stands and rebuilds nothing, so it checks its inputs itself.
 .PHONY: handoff handoff-inputs handoff-views handoff-files handoff-timing handoff-power handoff-manifest
@@ -404,9 +413,9 @@ handoff-inputs:
 handoff-views: handoff-inputs
 	@mkdir -p $(HANDOFF)/slice
 	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: qlb_slice views $(corner)" && \
-	  $(call layout,slice,abstract,CORNER=$(corner) ABSTRACT_SOURCE=$(call last_output,slice),abstract_$(corner)) && \
-	  cp $(BUILD)/slice/views/qlb_slice_$(corner).lib $(HANDOFF)/slice/ && ) true
-	@$(PYTHON) scripts/handoff_lef.py --lef $(BUILD)/slice/views/qlb_slice.lef --def $(BUILD)/slice/final.def \
+	  $(call layout,$(SLICE_LEVEL),abstract,CORNER=$(corner) ABSTRACT_SOURCE=$(SLICE_BUILD)/final.odb $(STAGE_SETTINGS_slice),abstract_$(corner)) && \
+	  cp $(SLICE_BUILD)/views/qlb_slice_$(corner).lib $(HANDOFF)/slice/ && ) true
+	@$(PYTHON) scripts/handoff_lef.py --lef $(SLICE_BUILD)/views/qlb_slice.lef --def $(SLICE_BUILD)/final.def \
 	  --tech $(TECH_LEF) -o $(HANDOFF)/slice/qlb_slice.lef
 
 # Layouts, netlists, parasitics, constraints and test access
@@ -415,9 +424,9 @@ handoff-views: handoff-inputs
 handoff-files: handoff-inputs
 	@echo "handoff: layouts, netlists, parasitics and constraints"
 	@mkdir -p $(HANDOFF)/slice/constraints $(HANDOFF)/engine/constraints $(HANDOFF)/scan
-	@cp $(BUILD)/slice/final.gds $(HANDOFF)/slice/qlb_slice.gds
-	@cp $(BUILD)/slice/final.v $(HANDOFF)/slice/qlb_slice.v
-	@cp $(BUILD)/slice/final.spef $(HANDOFF)/slice/qlb_slice.spef
+	@cp $(SLICE_BUILD)/final.gds $(HANDOFF)/slice/qlb_slice.gds
+	@cp $(SLICE_BUILD)/final.v $(HANDOFF)/slice/qlb_slice.v
+	@cp $(SLICE_BUILD)/final.spef $(HANDOFF)/slice/qlb_slice.spef
 	@cp $(BUILD)/engine/final.gds $(HANDOFF)/engine/qlb_engine.gds
 	@cp $(BUILD)/engine/final.v $(HANDOFF)/engine/qlb_engine.v
 	@cp $(BUILD)/engine/final.spef $(HANDOFF)/engine/qlb_engine.spef
@@ -428,7 +437,7 @@ handoff-files: handoff-inputs
 	      > $(HANDOFF)/$(level)/constraints/$$(basename $$file); \
 	  done && \
 	  ! grep -l '$(SIGNOFF_DIR)' $(HANDOFF)/$(level)/constraints/*.sdc && ) true
-	@cp $(BUILD)/slice/scan_chains.txt $(HANDOFF)/scan/qlb_slice_chains.txt
+	@cp $(SLICE_BUILD)/scan_chains.txt $(HANDOFF)/scan/qlb_slice_chains.txt
 	@cp $(BUILD)/engine/scan_chains.txt $(HANDOFF)/scan/qlb_engine_chains.txt
 	@cp doc/tap.rst $(HANDOFF)/scan/tap.rst
 
@@ -454,18 +463,18 @@ HANDOFF_IR_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121
 handoff-power: POWER_DIR := $(HANDOFF_WORK)/power
 handoff-power: handoff-inputs
 	@mkdir -p $(HANDOFF)/power $(POWER_DIR)/sim $(HANDOFF_WORK)/ir
-	@$(call own_cell_models,$(POWER_DIR)/sim,$(BUILD)/engine/final.v $(BUILD)/slice/final.v) > $(POWER_DIR)/cell_models.log \
+	@$(call own_cell_models,$(POWER_DIR)/sim,$(BUILD)/engine/final.v $(SLICE_BUILD)/final.v) > $(POWER_DIR)/cell_models.log \
 	  || { cat $(POWER_DIR)/cell_models.log; exit 1; }
 	@{ echo "-f $(POWER_DIR)/sim/cells.f"; echo "-f $(POWER_DIR)/sim/netlists.f"; \
 	   for file in $(POWER_FILES); do echo $$file; done; } > $(POWER_DIR)/sim/files.f
 	@$(foreach case,$(POWER_CASES),echo "handoff: power $(case)" && ( $(call power_simulation,$(case)) ) && \
 	  ( $(call power_case,$(case)) ) && ) true
 	@echo "handoff: instance power of the workload"
-	@( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(BUILD)/slice ENGINE_BUILD=$(BUILD)/engine \
+	@( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(SLICE_BUILD) ENGINE_BUILD=$(BUILD)/engine \
 	    POWER_ACTIVITY=$(POWER_DIR)/workload.vcd HANDOFF_INSTANCES=$(HANDOFF_WORK)/ir/instances.tsv PLATFORM_DIR=$(PLATFORM),$(HANDOFF_WORK)/ir/instances.log) )
 	@echo "handoff: drop of each rail"
-	@IR_DATABASE=$(BUILD)/slice/final.def IR_LEFS="$(HANDOFF_IR_LEFS)" IR_POWER=$(HANDOFF_WORK)/ir/instances.tsv \
-	  IR_SOURCES=$(BUILD)/slice/power_sources.toml IR_OUT=$(HANDOFF_WORK)/ir PLATFORM_DIR=$(PLATFORM) \
+	@IR_DATABASE=$(SLICE_BUILD)/final.def IR_LEFS="$(HANDOFF_IR_LEFS)" IR_POWER=$(HANDOFF_WORK)/ir/instances.tsv \
+	  IR_SOURCES=$(SLICE_BUILD)/power_sources.toml IR_OUT=$(HANDOFF_WORK)/ir PLATFORM_DIR=$(PLATFORM) \
 	  openroad -threads $(THREADS) -no_splash -exit scripts/ir_estimate.tcl > $(HANDOFF_WORK)/ir/estimate.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/ir/estimate.log; exit 1; }
 	@grep '^ir_estimate' $(HANDOFF_WORK)/ir/estimate.log
@@ -496,15 +505,15 @@ handoff-cases:
 	@$(call expect_exit,( $(call handoff_timing_case,HANDOFF_LEVEL=engine HANDOFF_MODE=func HANDOFF_DIR=$(HANDOFF_CASES)/unclocked \
 	  HANDOFF_NETLIST=$(HANDOFF)/engine/qlb_engine.v HANDOFF_SPEF=$(HANDOFF)/engine/qlb_engine.spef,timing_unclocked) ),2,handoff_timing_unclocked)
 	@$(call handoff_cannot_run,timing_unclocked)
-	@sed 's/( 8404 0 ) ( 16596 240840 )/( 8404 0 ) ( 33404 240840 )/' $(BUILD)/slice/final.def > $(HANDOFF_CASES)/wide_band.def
-	@$(call expect_exit,$(PYTHON) scripts/handoff_lef.py --lef $(BUILD)/slice/views/qlb_slice.lef --def $(HANDOFF_CASES)/wide_band.def \
+	@sed 's/( 8404 0 ) ( 16596 240840 )/( 8404 0 ) ( 33404 240840 )/' $(SLICE_BUILD)/final.def > $(HANDOFF_CASES)/wide_band.def
+	@$(call expect_exit,$(PYTHON) scripts/handoff_lef.py --lef $(SLICE_BUILD)/views/qlb_slice.lef --def $(HANDOFF_CASES)/wide_band.def \
 	  --tech $(TECH_LEF) -o $(HANDOFF_CASES)/wide_band.lef,1,handoff_lef_wire_in_band)
 	@rm -f $(HANDOFF_CASES)/wide_band.def
-	@$(call expect_exit,$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/slice/qlb_slice.lef --def $(BUILD)/slice/final.def \
+	@$(call expect_exit,$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF)/slice/qlb_slice.lef --def $(SLICE_BUILD)/final.def \
 	  --tech $(TECH_LEF) -o $(HANDOFF_CASES)/opened_twice.lef,2,handoff_lef_opened_twice)
-	@$(call expect_exit,$(PYTHON) scripts/handoff_pin_table.py --lef $(BUILD)/slice/views/qlb_slice.lef \
-	  --sources $(BUILD)/slice/power_sources.toml --run case -o $(HANDOFF_CASES)/pins.rst,2,handoff_pins_no_band)
-	@$(call expect_exit,( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(BUILD)/slice ENGINE_BUILD=$(BUILD)/engine \
+	@$(call expect_exit,$(PYTHON) scripts/handoff_pin_table.py --lef $(SLICE_BUILD)/views/qlb_slice.lef \
+	  --sources $(SLICE_BUILD)/power_sources.toml --run case -o $(HANDOFF_CASES)/pins.rst,2,handoff_pins_no_band)
+	@$(call expect_exit,( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(SLICE_BUILD) ENGINE_BUILD=$(BUILD)/engine \
 	  POWER_ACTIVITY=$(HANDOFF_CASES)/missing.vcd HANDOFF_INSTANCES=$(HANDOFF_CASES)/instances.tsv PLATFORM_DIR=$(PLATFORM),$(HANDOFF_CASES)/instances_missing.log) ),2,handoff_instances_missing_activity)
 	@$(call handoff_cannot_run,instances_missing)
 	@$(call expect_exit,$(PYTHON) scripts/handoff_power.py --power $(HANDOFF_CASES)/stray --estimate $(HANDOFF_WORK)/ir \
@@ -521,7 +530,7 @@ handoff-cases:
 HANDOFF_PINS_RUN ?=
 .PHONY: handoff-pins
 handoff-pins:
-	$(PYTHON) scripts/handoff_pin_table.py --lef $(HANDOFF)/slice/qlb_slice.lef --sources $(BUILD)/slice/power_sources.toml \
+	$(PYTHON) scripts/handoff_pin_table.py --lef $(HANDOFF)/slice/qlb_slice.lef --sources $(SLICE_BUILD)/power_sources.toml \
 	  --run "$(HANDOFF_PINS_RUN)" -o doc/integration_pins.rst
 
 # Whole layout of both levels
@@ -545,8 +554,31 @@ ci:
 	[ -z "$$failed" ]
 
 # Sign-off from a clean build
+# Both levels of release 1.0 are rebuilt and the slice's layout is checked against the release
+# run. The ECO then runs on it, and the engine and the ECO's slice are signed off.
 .PHONY: signoff
 signoff:
+	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.stamp) $(ECO1)/*.stamp
+	$(MAKE) synth
+	$(MAKE) layout
+	$(MAKE) eco1
+	$(MAKE) equivalence-engine equivalence-eco1 cells-eco1
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/signoff_record
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml --out $(ECO1)/signoff_record
+	$(MAKE) own-checks-eco1 flow-slack-engine flow-slack-eco1 flat-timing-eco1
+	$(MAKE) power-compare-eco1
+	$(MAKE) handoff-eco1
+
+# The release bars on both levels, after make signoff on the same build: every check, and
+# nothing may be open. Each level writes to a folder of its own, so the sign-off records stay.
+.PHONY: release
+release:
+	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/release_record
+	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml --out $(ECO1)/release_record
+
+# Release 1.0 as it was signed off
+.PHONY: signoff-1.0 release-1.0
+signoff-1.0:
 	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.stamp)
 	$(MAKE) synth
 	$(MAKE) layout
@@ -557,9 +589,140 @@ signoff:
 	$(MAKE) power-compare
 	$(MAKE) handoff
 
-# The release bars on both levels, after make signoff on the same build: every check, and
-# nothing may be open. Each level writes to a folder of its own, so the sign-off records stay.
-.PHONY: release
-release:
+release-1.0:
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/release_record
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice.toml --out $(BUILD)/slice/release_record
+
+# Change 1 as an ECO on release 1.0
+# The release's sources stay as they are. The patches in eco/ are applied, in the order of their
+# names, to a copy of the sources in the build folder, and the ECO's sign-off reads that copy.
+ECO1 := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1)/src
+ECO1_COPIED := rtl sim tb tests model design.json
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1)/design.json
+
+# Rebuild the copy in a scratch folder, and carry over only files whose content changed
+$(ECO1)/design.json: FORCE
+	@rm -rf $(ECO1)/src.new && mkdir -p $(ECO1)/src.new
+	@cp -r $(ECO1_COPIED) $(ECO1)/src.new/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $(ECO1)/src.new --no-backup-if-mismatch < $$patch \
+	    || { echo "eco1: $$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(ECO1_SOURCE) && rsync -rc --delete $(ECO1)/src.new/ $(ECO1_SOURCE)/ && rm -rf $(ECO1)/src.new
+	@echo "eco1: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SOURCE)"
+	@$(PYTHON) scripts/eco_design.py $(ECO1_SOURCE)/design.json --root $(ECO1_SOURCE) -o $@
+
+# Bench and mutant proofs on the patched copy
+# The proofs run from the copy's own test folder, so they read the patched RTL.
+.PHONY: bench-eco1 mutant-proofs-eco1
+bench-eco1: eco1-sources
+	@echo "bench: qlb_slice, change 1"
+	$(SIGNOFF) run -j $(THREADS) signoff/qlb_slice_eco1.toml --only $(BENCH_CHECKS_slice) --out $(ECO1)/bench
+
+mutant-proofs-eco1: eco1-sources
+	@failed=""; for proof in $(MUTANT_PROOFS); do \
+	  bash $(ECO1_SOURCE)/tests/mutants/run_proof.sh $$proof $(realpath $(BUILD))/eco1/mutant_proofs || failed="$$failed $$proof"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs, change 1: failed:$$failed"; exit 1; fi; \
+	echo "mutant proofs, change 1: $(words $(MUTANT_PROOFS)) of $(words $(MUTANT_PROOFS)) as expected"
+
+# Synthesis of the patched RTL, with the slice's settings
+TOP_eco1 := $(TOP_slice)
+CLOCKS_eco1 := $(CLOCKS_slice)
+FLOW_SDC_eco1 := $(FLOW_SDC_slice)
+BLACKBOXES_eco1 := $(BLACKBOXES_slice)
+SCAN_BLOCK_eco1 := $(SCAN_BLOCK_slice)
+PARAMETERS_eco1 = $(PARAMETERS_slice)
+SYNTH_LIBS_eco1 = $(SYNTH_LIBS_slice)
+SYNTH_LEFS_eco1 = $(SYNTH_LEFS_slice)
+EQUIVALENCE_LIBS_eco1 = $(EQUIVALENCE_LIBS_slice)
+LEAK_PRICE_eco1 = $(LEAK_PRICE_slice)
+DONT_USE_eco1 = $(DONT_USE_slice)
+
+$(ECO1)/files.f: $(ECO1)/design.json
+	@$(PYTHON) scripts/rtl_closure.py $(ECO1_SOURCE)/rtl/files.f $(TOP_eco1) -o $@.relative
+	@sed 's|^\([^#/]\)|$(ECO1_SOURCE)/\1|' $@.relative > $@.new && rm $@.relative
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: synth-eco1
+synth-eco1: $(ECO1)/synth.v
+
+# Release 1.0 layout
+# The ECO starts from the released slice database, which the frozen scripts rebuild exactly.
+.PHONY: release-1.0-layout
+release-1.0-layout: $(call last_output,slice) $(call last_output,engine)
+	@sha256sum -c --quiet eco/release_1_0.sha256 && echo "release 1.0: both layouts have the release run's checksums"
+
+# The ECO's patch, from the released netlist and the new one
+ECO1_LIBS = $(EQUIVALENCE_LIBS_slice) $(BUILD)/engine/views/qlb_engine_SS.lib
+ECO1_PATCH_OPTIONS := --hold scan_en=0 --skip '.*/scan_in\[\d+\]' --skip 'scan_out\[\d+\]'
+
+$(ECO1)/patch.stamp: $(ECO1)/synth.v $(call last_output,slice) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --command '$(ECO1_PATCH_OPTIONS)' $(ECO1)/synth.v $(BUILD)/slice/final.v \
+	  scripts/eco_patch.py $(BUILD)/engine/views/qlb_engine_SS.lib
+
+$(ECO1)/patch.tcl: $(ECO1)/patch.stamp
+	@echo "eco1: patch of the released netlist"
+	@$(PYTHON) scripts/eco_patch.py --old $(BUILD)/slice/final.v --new $(ECO1)/synth.v \
+	  $(foreach lib,$(ECO1_LIBS),--liberty $(lib)) $(ECO1_PATCH_OPTIONS) \
+	  --tcl $@ --report $(ECO1)/patch.json > $(ECO1)/patch.log 2>&1 \
+	  || { grep -v 'changed reg:' $(ECO1)/patch.log | tail -n 20; rm -f $@; exit 1; }
+	@grep -E 'sinks,|cells added|merged' $(ECO1)/patch.log
+
+# The ECO stage and its finish, on the released database
+ECO1_SETTINGS = $(STAGE_SETTINGS_slice) ECO_START_DIR=$(BUILD)/slice ECO_PATCH=$(ECO1)/patch.tcl
+
+$(ECO1)/eco.stamp: $(ECO1)/patch.tcl FORCE
+	@$(PYTHON) scripts/stamp.py $@ --command 'threads $(THREADS)' $(ECO1)/patch.tcl $(BUILD)/slice/final.odb \
+	  $(BUILD)/slice/final.spef $(BUILD)/slice/scan_chains.txt $(call layout_sources,eco1,eco) $(wildcard constraints/slice/*.sdc)
+
+$(ECO1)/eco.odb: $(ECO1)/eco.stamp
+	@echo "layout: qlb_slice eco1"
+	@$(call layout,eco1,eco,$(ECO1_SETTINGS),eco)
+	@cat $(ECO1)/reports/eco1.modes
+
+$(ECO1)/finish.stamp: $(ECO1)/eco.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ --command 'threads $(THREADS)' $(ECO1)/eco.odb $(call layout_sources,eco1,finish) \
+	  flow/slice/finish.tcl
+
+$(ECO1)/final.odb: $(ECO1)/finish.stamp
+	@echo "layout: qlb_slice eco1 finish"
+	@$(call layout,eco1,finish,$(ECO1_SETTINGS),finish)
+	@cp $(BUILD)/slice/power_sources.toml $(ECO1)/power_sources.toml
+
+.PHONY: eco1
+eco1: release-1.0-layout $(ECO1)/final.odb
+
+# Checks of the ECO's database
+# The own checks, flat timing, power and the hand-off read the ECO's build and patched sources.
+STAGES_eco1 := eco finish
+ECO1_VIEW = SLICE_BUILD=$(ECO1) SLICE_LEVEL=eco1 SLICE_SOURCES=$(ECO1_SOURCE) CHECKS_DIR=$(ECO1)/checks \
+  POWER_DIR=$(ECO1)/power
+
+$(eval $(call equivalence_rules,eco1))
+
+.PHONY: cells-eco1 check-floorplan-eco1 flow-slack-eco1 own-checks-eco1 flat-timing-eco1 power-compare-eco1 handoff-eco1 signoff-eco1
+cells-eco1: $(ECO1)/final.odb $(call last_output,engine)
+	$(PYTHON) scripts/cell_mix.py $(ECO1)/final.v --block $(call last_netlist,engine)
+	$(PYTHON) scripts/check_slvt_share.py $(ECO1)/final.v $(call last_netlist,engine) --limit $(SLVT_LIMIT)
+
+check-floorplan-eco1: $(ECO1)/final.odb
+	@echo "floorplan check: qlb_slice, change 1"
+	$(PYTHON) $(CHECK_FLOORPLAN) --level slice --build $(ECO1) --def $(ECO1)/final.def
+
+flow-slack-eco1: $(ECO1)/final.odb
+	@echo "flow slack: qlb_slice, change 1"
+	$(PYTHON) scripts/check_flow_slack.py $(ECO1)/reports/final.summary --design qlb_slice_eco1
+
+own-checks-eco1: $(ECO1)/final.odb check-floorplan-eco1
+	@$(MAKE) --no-print-directory own-checks $(ECO1_VIEW)
+
+flat-timing-eco1 power-compare-eco1 handoff-eco1: %-eco1: $(ECO1)/final.odb
+	@$(MAKE) --no-print-directory $* $(ECO1_VIEW)
+
+signoff-eco1: $(ECO1)/final.odb
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml --out $(ECO1)/signoff_record
