@@ -47,15 +47,15 @@ endef
 .PHONY: reset-x reset-x-rtl reset-x-slice
 reset-x: reset-x-rtl reset-x-slice
 
-reset-x-rtl: $(BUILD)/slice/files.f
+reset-x-rtl: $(SLICE_BUILD)/files.f
 	@echo "reset X: qlb_slice RTL"
 	@$(call own_cell_models,$(CHECKS_DIR)/reset_x/rtl,)
 	@{ echo "-f $(CHECKS_DIR)/reset_x/rtl/cells.f"; cat $<; echo $(MEMORY_MODEL); echo $(RESET_X_BENCH); } \
 	  > $(CHECKS_DIR)/reset_x/rtl/files.f
 	@$(call own_simulation,$(CHECKS_DIR)/reset_x/rtl/files.f,qlb_reset_x_tb,$(CHECKS_DIR)/reset_x/rtl/sim.log)
 
-reset-x-slice: $(BUILD)/engine/synth.v $(BUILD)/slice/synth.v
-	@echo "reset X: qlb_slice netlist $(BUILD)/slice/synth.v"
+reset-x-slice: $(BUILD)/engine/synth.v $(SLICE_BUILD)/synth.v
+	@echo "reset X: qlb_slice netlist $(SLICE_BUILD)/synth.v"
 	@$(call own_cell_models,$(CHECKS_DIR)/reset_x/netlist,$^)
 	@{ echo "-f $(CHECKS_DIR)/reset_x/netlist/cells.f"; echo "-f $(CHECKS_DIR)/reset_x/netlist/netlists.f"; \
 	   echo $(MEMORY_MODEL); echo $(RESET_X_BENCH); } > $(CHECKS_DIR)/reset_x/netlist/files.f
@@ -71,8 +71,8 @@ scan-shift-engine: $(call last_output,engine)
 	@$(call own_simulation,$(CHECKS_DIR)/scan_shift/engine/files.f,scan_shift_tb,$(CHECKS_DIR)/scan_shift/engine/sim.log)
 
 scan-shift-slice: $(call last_output,slice) $(call last_output,engine)
-	@echo "scan shift: qlb_slice $(call last_netlist,slice) with $(call last_netlist,engine)"
-	@$(call own_scan_shift_setup,$(CHECKS_DIR)/scan_shift/slice,$(call last_netlist,slice),$(BUILD)/slice/scan_chains.txt,$(call last_netlist,engine),$(BUILD)/engine/scan_chains.txt)
+	@echo "scan shift: qlb_slice $(call checked_netlist,slice) with $(call last_netlist,engine)"
+	@$(call own_scan_shift_setup,$(CHECKS_DIR)/scan_shift/slice,$(call checked_netlist,slice),$(SLICE_BUILD)/scan_chains.txt,$(call last_netlist,engine),$(BUILD)/engine/scan_chains.txt)
 	@$(call own_simulation,$(CHECKS_DIR)/scan_shift/slice/files.f,scan_shift_tb,$(CHECKS_DIR)/scan_shift/slice/sim.log)
 
 # Simulations on the own checks' cases
@@ -99,9 +99,9 @@ own-simulation-cases: $(BUILD)/slice/files.f
 # is read with the BIST mode's constraints, because the functional mode holds the wrappers'
 # select at 0 by case analysis and the power tool gives every pin it holds constant no activity.
 POWER_DIR := $(BUILD)/power
-POWER_SLICE ?= $(BUILD)/slice
+POWER_SLICE ?= $(SLICE_BUILD)
 POWER_ENGINE ?= $(BUILD)/engine
-POWER_RECORD ?= $(BUILD)/slice/signoff_record
+POWER_RECORD ?= $(SLICE_BUILD)/signoff_record
 POWER_CYCLES ?= 2000
 POWER_CASES := workload bist
 POWER_MODE_workload := func
@@ -113,10 +113,10 @@ POWER_MODE_bist := mbist
 # March C- on all 24 memories. The simulation checks each window's traffic at its end.
 POWER_WINDOW_workload := +activity_after_descriptors=600
 POWER_WINDOW_bist := +activity_after_ready_low=1000
-POWER_FILES := $(MEMORY_MODEL) tb/qlb_ref_model.sv tb/qlb_tb.sv tests/power/activity_dump.sv
+POWER_FILES := $(MEMORY_MODEL) $(addprefix $(SLICE_SOURCES)/,tb/qlb_ref_model.sv tb/qlb_tb.sv tests/power/activity_dump.sv)
 
 # The bench's run of a case as design.json lists it
-power_plusargs = $(shell $(PYTHON) -c 'import json; runs = [run for run in json.load(open("design.json"))["bench"]["plusargs"] if run.split()[0] == "+test=$(1)"]; print(runs[0] if len(runs) == 1 else "")')
+power_plusargs = $(shell $(PYTHON) -c 'import json; runs = [run for run in json.load(open("$(SLICE_SOURCES)/design.json"))["bench"]["plusargs"] if run.split()[0] == "+test=$(1)"]; print(runs[0] if len(runs) == 1 else "")')
 
 # Power script in a session of its own
 # $(1) case, $(2) mode, $(3) activity file
