@@ -145,8 +145,8 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 
 $(BUILD)/%/files.f: FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/rtl_closure.py $(FILE_LIST) $(TOP_$*) -o $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(PYTHON) scripts/rtl_closure.py $(FILE_LIST) $(TOP_$*) -o $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(BUILD)/%/synth.stamp: $(BUILD)/%/files.f FORCE
 	@$(PYTHON) scripts/stamp.py $@ --list $< --command '$(call synthesize,$*)' \
@@ -312,6 +312,18 @@ own-checks-cases: own-simulation-cases
 	@$(call expect_exit,$(PYTHON) scripts/check_flow_slack.py tests/cases/flow_slack/garbled.summary --design qlb_engine --pending /dev/null,2,flow_slack_garbled)
 	@$(call expect_exit,$(call timing_run,scripts/select_paths.tcl,CORNER=SS SELECT_MODE=func BUILD_DIR=$(BUILD)/slice PLATFORM_DIR=$(PLATFORM)),1,select_paths_case_analysis)
 	@$(call expect_exit,$(PYTHON) scripts/drc_windows.py $(OWN_CASES) --def $(BUILD)/slice/final.def -o $(CHECKS_DIR)/cases/drc_windows.txt,2,drc_windows_no_layouts)
+	@$(call expect_exit,$(call eco_patch_case,changed),0,eco_patch_changed)
+	@$(call expect_exit,$(call eco_patch_case,new_port),1,eco_patch_new_port)
+	@$(call expect_exit,$(call eco_patch_case,missing),2,eco_patch_missing_register)
+
+# ECO patch of a small netlist: a changed cone and a new register patch cleanly, a cone that
+# needs a port that the layout lacks fails the patched netlist's check, and a released register
+# missing from the new netlist stops the script.
+ECO_CASES := tests/cases/eco_patch
+ECO_CASE_LIBS := $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(call seq_lib,LVT)
+eco_patch_case = $(PYTHON) scripts/eco_patch.py --old $(ECO_CASES)/released.v --new $(ECO_CASES)/$(1).v \
+  $(foreach lib,$(ECO_CASE_LIBS),--liberty $(lib)) --tcl $(CHECKS_DIR)/cases/eco_$(1).tcl --report $(CHECKS_DIR)/cases/eco_$(1).json
 
 # Proofs that surviving mutants change no output
 # Each proof pairs the original unit with the mutated copy and must pass; its twin with a real
@@ -368,11 +380,11 @@ drc-windows: $(call last_output,slice)
 
 # Layout pictures
 .PHONY: pictures
-pictures: $(call last_output,engine) $(call last_output,slice)
+pictures: $(call last_output,engine) $(SLICE_BUILD)/final.odb
 	@mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/engine/final.def PICTURE_PNG=$(BUILD)/pictures/qlb_engine.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/pictures/qlb_engine.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/slice/final.def PICTURE_PNG=$(BUILD)/pictures/qlb_slice.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_PNG=$(BUILD)/pictures/qlb_slice.png \
 	  PICTURE_LEFS=$(BUILD)/engine/views/qlb_engine.lef \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/pictures/qlb_slice.log 2>&1
 
@@ -538,15 +550,35 @@ handoff-pins:
 layout: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))
 
 # Continuous integration
-# Every step runs even after one fails, so that a run reports all that fails.
-CI_STEPS := bench synth layout flow-slack early check-floorplan equivalence cells own-checks own-checks-cases mutant-proofs
+# Every step runs even after one fails, so that a run reports all that fails. The benches and
+# mutant proofs of both source trees run beside the layout, and once the ECO's database is
+# written its checks run in two groups side by side. Each step keeps its own log.
+CI_BENCH := bench mutant-proofs
+CI_BENCH_ECO1 := bench-eco1 mutant-proofs-eco1
+CI_LAYOUT := synth layout eco1
+CI_CHECKS := flow-slack early check-floorplan cells equivalence
+CI_CHECKS_ECO1 := equivalence-eco1 own-checks own-checks-cases
+CI_STEPS := $(CI_BENCH) $(CI_BENCH_ECO1) $(CI_LAYOUT) $(CI_CHECKS) $(CI_CHECKS_ECO1)
+CI_DIR := $(BUILD)/ci
+
+ci_group = for step in $(1); do \
+  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then echo pass > $(CI_DIR)/$$step.status; \
+  else echo fail > $(CI_DIR)/$$step.status; fi; \
+  echo "ci: $$step $$(cat $(CI_DIR)/$$step.status) at $$(( $$(date +%s) - start )) s"; done
 
 .PHONY: ci
 ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	{ $(call ci_group,$(CI_BENCH)); } & \
+	{ $(call ci_group,$(CI_BENCH_ECO1)); } & \
+	{ $(call ci_group,$(CI_LAYOUT)); \
+	  { $(call ci_group,$(CI_CHECKS)); } & { $(call ci_group,$(CI_CHECKS_ECO1)); } & wait; } & \
+	wait
 	@failed=""; passed=0; failures=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  echo "ci: log of $$step"; cat $(CI_DIR)/$$step.log; \
+	  if [ "$$(cat $(CI_DIR)/$$step.status 2> /dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	  else failed="$$failed $$step"; failures=$$((failures + 1)); fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; fi; \
@@ -606,13 +638,13 @@ eco1-sources: $(ECO1)/design.json
 
 # Rebuild the copy in a scratch folder, and carry over only files whose content changed
 $(ECO1)/design.json: FORCE
-	@rm -rf $(ECO1)/src.new && mkdir -p $(ECO1)/src.new
-	@cp -r $(ECO1_COPIED) $(ECO1)/src.new/
-	@for patch in $(ECO1_PATCHES); do \
-	  patch -s -p1 -d $(ECO1)/src.new --no-backup-if-mismatch < $$patch \
-	    || { echo "eco1: $$patch does not apply"; exit 1; }; \
-	done
-	@mkdir -p $(ECO1_SOURCE) && rsync -rc --delete $(ECO1)/src.new/ $(ECO1_SOURCE)/ && rm -rf $(ECO1)/src.new
+	@mkdir -p $(ECO1) && scratch=$$(mktemp -d $(ECO1)/src.new.XXXXXX) && \
+	cp -r $(ECO1_COPIED) $$scratch/ && \
+	for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $$scratch --no-backup-if-mismatch < $$patch \
+	    || { echo "eco1: $$patch does not apply"; rm -rf $$scratch; exit 1; }; \
+	done && \
+	mkdir -p $(ECO1_SOURCE) && rsync -rc --delete $$scratch/ $(ECO1_SOURCE)/ && rm -rf $$scratch
 	@echo "eco1: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SOURCE)"
 	@$(PYTHON) scripts/eco_design.py $(ECO1_SOURCE)/design.json --root $(ECO1_SOURCE) -o $@
 
@@ -644,9 +676,9 @@ LEAK_PRICE_eco1 = $(LEAK_PRICE_slice)
 DONT_USE_eco1 = $(DONT_USE_slice)
 
 $(ECO1)/files.f: $(ECO1)/design.json
-	@$(PYTHON) scripts/rtl_closure.py $(ECO1_SOURCE)/rtl/files.f $(TOP_eco1) -o $@.relative
-	@sed 's|^\([^#/]\)|$(ECO1_SOURCE)/\1|' $@.relative > $@.new && rm $@.relative
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(PYTHON) scripts/rtl_closure.py $(ECO1_SOURCE)/rtl/files.f $(TOP_eco1) -o $@.relative.$$$$ && \
+	sed 's|^\([^#/]\)|$(ECO1_SOURCE)/\1|' $@.relative.$$$$ > $@.new.$$$$ && rm $@.relative.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 .PHONY: synth-eco1
 synth-eco1: $(ECO1)/synth.v
@@ -705,7 +737,7 @@ ECO1_VIEW = SLICE_BUILD=$(ECO1) SLICE_LEVEL=eco1 SLICE_SOURCES=$(ECO1_SOURCE) CH
 
 $(eval $(call equivalence_rules,eco1))
 
-.PHONY: cells-eco1 check-floorplan-eco1 flow-slack-eco1 own-checks-eco1 flat-timing-eco1 power-compare-eco1 handoff-eco1 signoff-eco1
+.PHONY: pictures-eco1 cells-eco1 check-floorplan-eco1 flow-slack-eco1 own-checks-eco1 flat-timing-eco1 power-compare-eco1 handoff-eco1 signoff-eco1
 cells-eco1: $(ECO1)/final.odb $(call last_output,engine)
 	$(PYTHON) scripts/cell_mix.py $(ECO1)/final.v --block $(call last_netlist,engine)
 	$(PYTHON) scripts/check_slvt_share.py $(ECO1)/final.v $(call last_netlist,engine) --limit $(SLVT_LIMIT)
@@ -721,7 +753,7 @@ flow-slack-eco1: $(ECO1)/final.odb
 own-checks-eco1: $(ECO1)/final.odb check-floorplan-eco1
 	@$(MAKE) --no-print-directory own-checks $(ECO1_VIEW)
 
-flat-timing-eco1 power-compare-eco1 handoff-eco1: %-eco1: $(ECO1)/final.odb
+flat-timing-eco1 power-compare-eco1 handoff-eco1 pictures-eco1: %-eco1: $(ECO1)/final.odb
 	@$(MAKE) --no-print-directory $* $(ECO1_VIEW)
 
 signoff-eco1: $(ECO1)/final.odb

@@ -16,7 +16,7 @@ gds = "build/eco1/final.gds"
 # build/eco1/patch.json): the old drivers of the two FIFO data bits 9:8 and of the IDCODE's
 # version bit, with the repair buffers on those nets.
 [frozen]
-start = "build/slice/final.odb"
+start = "build/slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_052898_", "_069485_", "rebuffer153", "rebuffer154", "rebuffer3798", "rebuffer3799", "remap12959", "remap13243", "remap13244"]
 reason = "each excepted cell is removed by the patch, because the function that it computed changed and its new logic drives the same net; legalization of the added cells moved no released cell"
