@@ -74,3 +74,46 @@ The plan of the slice was reviewed before design work by reviewers who had no pa
      - bench ``bist`` (``rst_n`` alone after a run and during a run with the run bit left at 1)
 
 The reviewers also checked and found sound: the field widths of the descriptor, migration word and table entries, the 30-cycle lookup latency, the 16-entry decision FIFO credit, memory access and setup within a cycle, the server-table read and crossing, the Toeplitz depth in one stage, port budgets with registers at the pins, pin counts per edge, the width of the memory rows, the IR-drop split, the BIST cycle count, the scan segment count and the lockup-latch cell.
+
+Change 1
+--------
+
+Change 1 makes a HOST decision report why the server-ID check failed, and sets the IDCODE version to 1 (interface specification revision 1.1, section Revisions). It is made as an ECO on the signed-off layout of release 1.0. The release sources stay as they are, and the change is a set of patches to a copy of them. The plan of the ECO was worked through concrete cases in the same way as the plan of the slice. The table keeps each finding with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO's sign-off configuration replaced only the synthesized netlist, so its design description still named the RTL, bench and model of release 1.0. Gate-level simulation of the ECO netlist would have run the 1.0 bench, whose model predicts a HOST backend of 0 and fails on the new decision. The rtl check would have compared the netlist with the 1.0 RTL, and coverage, mutants and the mutant proofs would have said nothing about the patch.
+     - high
+     - The ECO has its own design description, which names the patched RTL, bench and model of the copy. The mutant proofs run on the patched copy too.
+     - the whole sign-off of the ECO configuration (bench, gatesim, rtl, coverage and mutants on the patched sources); ``make bench-eco1`` and ``make mutant-proofs-eco1``
+   * - E2
+     - Copying the whole fan-in cones of the changed decision bits duplicates the 47-bit tag comparator and the load control of the decision FIFO, about 70 cells, and adds a load to ``dec_ready``, which starts the slice's worst setup path. A patch to only the server table and the decision unit also leaves the new outputs of ``qlb_server_table`` unconnected in ``qlb_slice``, where they read 0, so every HOST decision would report no slot.
+     - medium
+     - The cones are cut at existing nets that still compute the same function, so the comparator and the FIFO control are shared. The RTL patch includes the port map in ``qlb_slice``.
+     - the before-and-after report of the ECO stage (cells added and removed, slack of the ``dec_ready`` paths); bench ``host_reasons`` (a lookup for each reason, on both slots)
+   * - E3
+     - The placement item of the frozen check failed on every cell of the start layout that the ECO removes, because only new and resized cells were listed as exceptions.
+     - low
+     - Every removed cell and every cell that legalization moves is listed as an exception with its reason, and the count of removed cells has a goal.
+     - the frozen check of the ECO configuration
+   * - E4
+     - The change was first drafted as a new path code, 8'h04 STALE_CONFIG, for a lookup that selects no slot and misses the cache. A packet buffer built to the 1.0 decision table sends only HOST to the host, so such a CID would no longer reach it. The host can already read a stale configuration code in plaintext in the CID's first octet.
+     - medium
+     - The path stays HOST (8'h03), and the reason goes into backend bits 1:0, which are 0 in revision 1.0.
+     - bench ``host_reasons`` (a lookup for each reason, and an affinity hit after each kind of failed check); the integration notes (Integrating the slice)
+   * - E5
+     - With the IDCODE left at 32'h0001_0001, a tester that picks the scan chain definition by IDCODE cannot tell release 1.0 from 1.1. The ECO's added flops shift the expected values of every flop behind them in their chains.
+     - low
+     - The IDCODE version field is 4'h1 (32'h1001_0001). The TAP map and the chain definition are reissued.
+     - bench ``host_reasons`` (IDCODE read through the TAP) and ``reason_resets`` (IDCODE after ``trst_n``); the scan shift simulation of the ECO netlist with the reissued chain definition
+
+The ECO plan was also checked and found sound in these points: the alignment of the new flag with its lookup through the context registers, the 31-cycle latency, slot selection, the depth and write scheme of the decision FIFO, the reset of the new flops, chain balance and lockup latches, and the die-area goal.
+

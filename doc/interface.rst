@@ -5,6 +5,8 @@ The slice takes one parsed packet header at a time from the parser and returns o
 
 This document specifies everything that you can see at the ports and registers of `qlb_slice`. It is written so that a testbench can be built from it alone. The internal pipeline is described in the design plan.
 
+This is revision 1.1. It differs from revision 1.0 in two places only: a HOST decision carries the reason of the failed server-ID check in its backend field, and the IDCODE version field is 1. Section Revisions lists both with their 1.0 behaviour.
+
 Ports
 -----
 
@@ -219,7 +221,7 @@ Decision format
    * - 8'h03
      - HOST
      - Neither decided, send to the host
-     - 0
+     - Reason of the failed server-ID check in bits 1:0, bits 15:2 are 0 (see Decision). Revision 1.0 gives 0.
    * - 8'h10
      - CONFIG_DONE
      - A configuration descriptor was applied
@@ -249,6 +251,8 @@ The CID block is decrypted with the selected slot's key (AES-128, FIPS 197). The
 * the entry at index bits 9:0 of the slot's server table is valid,
 * server-ID bits 56:10 equal the entry's tag.
 
+The conditions are taken in the order of the list. The first one that fails is the reason that a HOST decision reports (see Decision).
+
 The remaining 8 bytes of the plaintext are the nonce and are not used.
 
 Affinity cache
@@ -263,7 +267,30 @@ The epoch is an 8-bit count. It is 0 when the reset sweep ends and advances by o
 Decision
 ~~~~~~~~
 
-If the server-ID check passes, the decision is SERVER with the entry's backend. Otherwise, if the affinity cache hits, it is AFFINITY with the entry's backend. Otherwise it is HOST with backend 0. An affinity hit refreshes the age stamp even when the server table decides.
+If the server-ID check passes, the decision is SERVER with the entry's backend. Otherwise, if the affinity cache hits, it is AFFINITY with the entry's backend, whichever condition of the check failed. Otherwise it is HOST, and the backend field tells the host why the server-ID check failed. An affinity hit refreshes the age stamp even when the server table decides.
+
+The backend of a HOST decision holds the reason in bits 1:0, and bits 15:2 are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Backend
+     - Reason
+     - First condition of the server-ID check that fails
+   * - 16'd0
+     - no slot
+     - The configuration-rotation code selected no live slot (see Slot selection)
+   * - 16'd1
+     - prefix
+     - Server-ID bits 63:57 differ from the selected slot's prefix
+   * - 16'd2
+     - invalid entry
+     - The prefix matches, and the entry at index bits 9:0 is not valid
+   * - 16'd3
+     - tag
+     - The entry is valid, and server-ID bits 56:10 differ from its tag
+
+In revision 1.0 the backend of every HOST decision is 0. The path code is unchanged, so a packet buffer that routes by the path code of revision 1.0 still sends every HOST decision to the host. A host that reads the reason must accept all four values.
 
 Rate and latency
 ~~~~~~~~~~~~~~~~
@@ -363,7 +390,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The inst
      - Length
    * - 4'b0001
      - IDCODE
-     - Device identification, 32'h0001_0001
+     - Device identification, 32'h1001_0001 (revision 1.0: 32'h0001_0001)
      - 32
    * - 4'b1000
      - BIST_CTRL
@@ -382,7 +409,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The inst
      - Bypass, captures 0
      - 1
 
-IDCODE is selected in Test-Logic-Reset. The IDCODE's manufacturer field (bits 11:1) is 0 and is set at chip integration.
+IDCODE is selected in Test-Logic-Reset. The IDCODE's version field (bits 31:28) is 4'h1 for revision 1.1 and was 4'h0 for revision 1.0, so a tester can tell the two apart before it picks the scan chain definition. The manufacturer field (bits 11:1) is 0 and is set at chip integration.
 
 BIST_CTRL captures the current run bit and loads it in Update-DR.
 
@@ -466,3 +493,16 @@ Budgets are the part of the cycle that the outside world uses, counted from the 
      - 2 ns
 
 ``rst_n`` and ``trst_n`` are asynchronous. ``scan_en`` and ``test_mode`` are static within each test mode.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Change
+   * - 1.0
+     - First release.
+   * - 1.1
+     - The backend of a HOST decision carries the reason of the failed server-ID check in bits 1:0 (section Decision). In 1.0 it is 0. The IDCODE is 32'h1001_0001, with version 4'h1 (section Test access port). In 1.0 it is 32'h0001_0001. Ports, path codes, the lookup rate, the latency, ordering, configuration, migrations, BIST and scan access are as in 1.0.

@@ -112,6 +112,31 @@ Each check was seen to fail on the inputs below, which ``make own-checks-cases``
 
 ``scan_small.v`` with ``scan_small.txt`` is the passing case of the scan chain check and of the scan shift simulation. The scan shift simulation also caught two flops of one slice chain that were swapped in a copy of a real chain definition.
 
+ECO patch
+---------
+
+The ECO of change 1 is computed by ``scripts/eco_patch.py`` (``make eco1``), which ends with a check of its own. It simulates the released netlist and the netlist synthesized from the patched RTL on the same random values of every register, port and macro output, in four families of 1,024 patterns (even, sparse ones, sparse zeros and one in eight), so that wide comparators also see equal operands. A register, clock-gate enable, macro input or output port whose function differs is a changed sink. The script then applies its patch to the released netlist, simulates the patched netlist again and compares every sink, changed or not, with the new netlist. Any sink that still differs makes it exit 1, and a netlist that it cannot read or pair exits 2 with no patch. The simulation is a screen, not a proof: the proof is the equivalence of the ECO's routed netlist with the patched RTL (``make equivalence-eco1``) and sign-off's ``equiv`` and ``rtl`` checks.
+
+``make own-checks-cases`` runs the script on the small netlists in ``tests/cases/eco_patch/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+     - Result line seen
+   * - ``changed.v``, a register's cone changed and a register added
+     - exit 0
+     - ``3 cells added, 1 removed, 0 pins moved, 0 cut points, 0 sinks differ``
+   * - ``new_port.v``, a cone that reads an input port that the released netlist lacks
+     - exit 1
+     - ``patched sink reg:ry still differs``
+   * - ``missing.v``, a released register left out
+     - exit 2
+     - ``cannot run: registers without a twin in the new netlist: reg:rb``
+
+In ``changed.v`` the script rebuilds the released NAND gate that it removes, because the net that the gate drives is the one that the patch drives anew. The patch of change 1 has no such pair (``runs/eco1.rst``).
+
 Results
 -------
 

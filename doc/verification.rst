@@ -29,6 +29,9 @@ The plusargs that the bench reads are listed below.
    * - ``+test=NAME``
      - The run, one of the names in the table of runs
      - ``workload``
+   * - ``+then=NAME``
+     - A second run, made in the same simulation after the first one has drained (revision 1.1 runs, see Runs of revision 1.1)
+     - none
    * - ``+seed=N``
      - Seed of the stimulus
      - 1
@@ -135,6 +138,53 @@ Runs
 
 Every run starts with a power-on reset (``rst_n`` and ``trst_n`` low from time 0) and ends with a check that no decision is missing.
 
+Runs of revision 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.1 of the interface specification adds the reason of a HOST decision and a new IDCODE. The bench, the model and the run list for it exist only as patches of Change 1, which ``make eco1-sources`` applies to a copy of the sources in ``build/eco1/src``. Run them from that copy (``cd build/eco1/src && tb/run_bench.sh``), or through sign-off with ``make bench-eco1``.
+
+Sign-off takes at most twelve bench runs, and release 1.0 already uses twelve. Each new run is therefore made behind a 1.0 run in the same simulation, with ``+then=NAME``. The 1.0 run goes first, unchanged, and reports its error count before the second one starts. The run list holds ``+test=rotation +then=reason_rotation``, ``+test=reset +then=reason_resets``, ``+test=tap_reset +then=reason_bist`` and ``+test=affinity_cases +then=host_reasons``. The ``workload`` run, which gives the power activity, is unchanged. Each new run can also be made alone, for example ``tb/run_bench.sh +test=host_reasons``.
+
+Every 1.0 run also checks the reason, because the scoreboard compares all 40 bits of every decision with the model, and every HOST decision in those runs now carries one. Each new run builds its lookups for a given reason and checks first that the model agrees (a "test intent" error otherwise), prints its progress, and fails unless it has decided HOST for each of the four reasons at least once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Run
+     - What it does and checks
+     - Specification section
+     - Review finding
+   * - ``host_reasons``
+     - On both slots, four lookups for each reason back to back, then the same four kinds of failed check with a freshly installed flow, which must decide AFFINITY with the flow's backend. Then cases where several fields fail, and the first one must be named: prefix and entry both wrong, prefix and tag both wrong (prefix), an invalid entry that holds the matching tag and one with a wrong tag (invalid entry), and the top and lowest tag bit wrong (tag). A slot set to ID 7, a retired slot's code and code 7 select no slot, and an affinity hit for the retired slot's code decides AFFINITY. Twelve lookups of all four reasons wait behind ``dec_ready`` in the decision FIFO. Last, the IDCODE is read through the TAP after a TMS reset and after an IR load, and must be 32'h1001_0001.
+     - Decision, Server-ID check, Slot selection, Test access port
+     - E2, E4, E5
+   * - ``reason_rotation``
+     - Two rotations with lookups of every outcome in flight and migrations arriving at random gaps. Lookups built to pass are sent behind the configuration that makes them fail: behind a SLOT_SET that changes the old slot's prefix (prefix), behind SERVER_WRITEs that invalidate one entry (invalid entry) and change the tag of three others (tag), and behind the SLOT_SET that retires the old slot (no slot).
+     - Decision, Slot selection, Ordering
+     - E4
+   * - ``reason_resets``
+     - For ``rst_n`` alone, ``trst_n`` alone and both together, and for each of the four reasons, the reset is pulsed with lookups of the three other reasons in flight, and the first lookup after the reset must decide HOST with that reason. After ``rst_n`` the first lookup for no slot carries the code of the slot that was live before the reset, and the others follow a SERVER_WRITE and SLOT_SET under the key of 0 that the reset leaves. After ``trst_n`` the IDCODE is read. Each of the twelve cases ends with every reason and an affinity hit after each failed check.
+     - Resets, Decision
+     - E5
+   * - ``reason_bist``
+     - Every reason and an affinity hit after each failed check, then a BIST run on an idle slice. The first lookups after the run go to entries written before it and must fail on the invalid entry, since the run sweeps both tables and keeps keys and slots. Prefix and no-slot lookups follow, then the slice is configured again and every reason and affinity hit is checked once more.
+     - Memory BIST, Decision
+     -
+
+The four new runs add about 45,000 ``clk`` cycles, and the twelve runs took 5.1 s of simulation in the sign-off bench check, against 5.3 s for release 1.0.
+
+Each new check was seen to fail on a bad input. With the two reason bits swapped in a scratch copy of the decision unit, each of the four new runs, made alone, ends in ``BENCH FAIL`` (30, 46, 52 and 22 errors), for example::
+
+   ERROR at cycle 1001: decision tag 8eba backend 0002 HOST (invalid entry), expected tag 8eba backend 0001 HOST (prefix) for the descriptor accepted at cycle 970 (slot 0 sid 3dca790ec3937c70 set 2bf fingerprint 3107f8 way -1, check fails on prefix)
+   run host_reasons: 30 errors in 3994 cycles
+   BENCH FAIL
+
+With the IDCODE of release 1.0 in a scratch copy of the slice, ``host_reasons`` fails on both of its reads::
+
+   ERROR at cycle 2721: IDCODE 00010001 after the TMS reset, expected 10010001
+   ERROR at cycle 3991: IDCODE 00010001 with IDCODE loaded, expected 10010001
+
 Figures
 -------
 
@@ -177,6 +227,8 @@ The model is plain SystemVerilog with no DPI. Its AES-128 S-box is built from th
 
 * FIPS 197, Appendix C.1 (AES-128): encryption and decryption of the example block.
 * Microsoft network driver documentation, "Verifying the RSS Hash Calculation": the three IPv6 with TCP vectors, with the verification key.
+
+For revision 1.1 the model also names the reason of every HOST decision. It takes the four conditions of the server-ID check in the order of the specification, and the first that fails gives backend bits 1:0, with bits 15:2 at 0. It counts the HOST decisions of each reason, which the new runs read.
 
 The affinity cache keeps a valid bit, fingerprint, backend and 8-bit stamp for each of the 4,096 entries. HASH_KEY and AFFINITY_CLEAR both invalidate every entry. The epoch is the number of 65,536-cycle periods since the edge at which both readies returned after the last ``rst_n``, modulo 256. BIST does not restart it. Lookups and migrations take the epoch of their acceptance edge, so the runs keep affinity traffic away from epoch boundaries. BIST clears both tables in the model when the readies return after the run.
 
@@ -232,10 +284,18 @@ Sign-off still counts a proved mutant as a survivor, since its own proof gives u
      - 28 of 30
      - 16 of 20
      - 27, 29, 90, 99, 101, 102, all proved
+   * - Slice, revision 1.1
+     - 28 of 30
+     - 16 of 20
+     - 27, 29, 90, 99, 101, 102, all proved
    * - Engine
      - 28 of 30
      - 20 of 20
      - 4, 29, both proved
+
+The revision 1.1 row is from ``make bench-eco1``, which runs the same checks on the patched copy with its own design description. Its draw left the same six survivors as release 1.0, and ``make mutant-proofs-eco1`` closes all eight proofs and fails all their twins on the patched copy. The decision-queue proof needed one change for Change 1: its miter now drives the three new inputs of the decision unit from shared free inputs, because left open they were free in each copy and the copies differed. Coverage of the patched RTL is 99.35% of lines (1,372 of 1,381) and 99.66% of branches (882 of 885), with the same places left uncovered as in release 1.0.
+
+The draw of revision 1.1 placed no mutant in the new reason logic. That logic was instead mutated by hand in scratch copies, and each copy had to fail ``host_reasons`` made alone: the no-slot test of the decision unit stuck at false, the entry's valid bit to the decision unit stuck at 1, the prefix match to the decision unit stuck at 1, and the two reason bits swapped.
 
 The slice's mutants are listed below.
 
@@ -297,4 +357,5 @@ Not covered
 * The epoch wrap (ages modulo 256) needs 256 epochs, about 16.8 million cycles, and is not run. The ``epoch`` run covers two epochs, so an age of 2 or more is never compared with a smaller nonzero one.
 * Scan shift and capture are not run here. ``scan_en`` is held at 0, ``scan_in`` at 0 and ``scan_out`` is not checked. ``test_mode`` is raised only for resets in test mode.
 * Rotation codes and tags are random but not exhaustive. Every kind and every path code is reached.
+* For revision 1.1, the bench was run on the patched RTL only. Gate-level simulation of the ECO netlist belongs to the ECO's full sign-off and is not part of the runs above.
 * After ``rst_n`` the Toeplitz key is 0 and every tuple hashes to set 0 with fingerprint 0, while a HASH_KEY clears the cache itself. The reset sweep of the affinity memories is therefore seen only in row 0 of memories 8, 12, 16 and 20. The BIST sweep is checked in all 24 memories.
