@@ -586,6 +586,10 @@ ci:
 	[ -z "$$failed" ]
 
 # Sign-off from a clean build
+# SIGNOFF_RECORD=--record renews the ECO's rows of runs/signoff.csv from this run, after a
+# change that moves its figures; without it the record check compares with them.
+SIGNOFF_RECORD ?=
+
 # Both levels of release 1.0 are rebuilt and the slice's layout is checked against the release
 # run. The ECO then runs on it, and the engine and the ECO's slice are signed off.
 .PHONY: signoff
@@ -596,7 +600,7 @@ signoff:
 	$(MAKE) eco1
 	$(MAKE) equivalence-engine equivalence-eco1 cells-eco1
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/signoff_record
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml --out $(ECO1)/signoff_record
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml $(SIGNOFF_RECORD) --out $(ECO1)/signoff_record
 	$(MAKE) own-checks-eco1 flow-slack-engine flow-slack-eco1 flat-timing-eco1
 	$(MAKE) power-compare-eco1
 	$(MAKE) handoff-eco1
