@@ -91,6 +91,7 @@ last_output = $(if $(STAGES_$(1)),$(BUILD)/$(1)/$(OUTPUT_$(lastword $(STAGES_$(1
 SLICE_BUILD ?= $(BUILD)/slice
 SLICE_LEVEL ?= slice
 SLICE_SOURCES ?= .
+SLICE_CHAINS_STAGE ?= place
 level_build = $(if $(filter slice,$(1)),$(SLICE_BUILD),$(BUILD)/$(1))
 checked_netlist = $(call level_build,$(1))/final.v
 
@@ -495,7 +496,8 @@ handoff-power: handoff-inputs
 
 # Manifest of every file, with the commit and the run that made it
 handoff-manifest:
-	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --build $(BUILD) --work $(HANDOFF_WORK) --record $(HANDOFF_RECORD)
+	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --build $(BUILD) --work $(HANDOFF_WORK) --record $(HANDOFF_RECORD) \
+	  --slice $(SLICE_BUILD) --slice-chains-stage $(SLICE_CHAINS_STAGE)
 
 # Failure cases of the hand-off scripts
 # Each case must end with the exit named: 1 for a fault found, 2 for a report that cannot be made.
@@ -736,8 +738,8 @@ eco1: release-1.0-layout $(ECO1)/final.odb
 # Checks of the ECO's database
 # The own checks, flat timing, power and the hand-off read the ECO's build and patched sources.
 STAGES_eco1 := eco finish
-ECO1_VIEW = SLICE_BUILD=$(ECO1) SLICE_LEVEL=eco1 SLICE_SOURCES=$(ECO1_SOURCE) CHECKS_DIR=$(ECO1)/checks \
-  POWER_DIR=$(ECO1)/power
+ECO1_VIEW = SLICE_BUILD=$(ECO1) SLICE_LEVEL=eco1 SLICE_SOURCES=$(ECO1_SOURCE) SLICE_CHAINS_STAGE=eco \
+  CHECKS_DIR=$(ECO1)/checks POWER_DIR=$(ECO1)/power
 
 $(eval $(call equivalence_rules,eco1))
 

@@ -32,9 +32,13 @@ def git(*words):
         cannot_run(f"git {' '.join(words)} failed: {error}")
 
 
+LEVEL_DIRS = {}
+CHAINS_STAGE = {"slice": "place", "engine": "place"}
+
+
 def stage_run(build, level, record):
     """A layout run named by its run record, with the end it came to"""
-    path = os.path.join(build, level, f"{record}.run.json")
+    path = os.path.join(LEVEL_DIRS.get(level, os.path.join(build, level)), f"{record}.run.json")
     try:
         with open(path) as handle:
             end = json.load(handle).get("end", "unknown")
@@ -59,7 +63,7 @@ def origin(name, build, work):
     if match := re.fullmatch(r"(slice|engine)/constraints/(\w+\.sdc)", name):
         return f"constraints/{match.group(1)}/{match.group(2)} of the commit, copied by make handoff-files"
     if match := re.fullmatch(r"scan/qlb_(slice|engine)_chains\.txt", name):
-        return stage_run(build, match.group(1), "place")
+        return stage_run(build, match.group(1), CHAINS_STAGE[match.group(1)])
     if name == "scan/tap.rst":
         return "doc/tap.rst of the commit, copied by make handoff-files"
     if match := re.fullmatch(r"timing/(slice|engine)_(\w+)_(SS|FF)\.rpt", name):
@@ -78,7 +82,12 @@ def main():
     parser.add_argument("--build", required=True, help="build folder that the files come from")
     parser.add_argument("--work", required=True, help="folder of the hand-off's own logs")
     parser.add_argument("--record", required=True, help="sign-off record that the IR report quotes, or none")
+    parser.add_argument("--slice", help="the slice's build folder, if not BUILD/slice")
+    parser.add_argument("--slice-chains-stage", default="place", help="the layout stage that wrote the slice's chain definition")
     arguments = parser.parse_args()
+    if arguments.slice:
+        LEVEL_DIRS["slice"] = arguments.slice
+    CHAINS_STAGE["slice"] = arguments.slice_chains_stage
     if not os.path.isdir(arguments.folder):
         cannot_run(f"no folder {arguments.folder}")
 
