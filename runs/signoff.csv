@@ -31,3 +31,22 @@ qlb_slice,setup_slack_ns,0.028148
 qlb_slice,synth_cells,48338
 qlb_slice,timed_endpoints,92119
 qlb_slice,wire_length_um,603630
+qlb_slice_eco1,bench_bist_cycles,10534
+qlb_slice_eco1,bench_cycles,9241
+qlb_slice_eco1,bench_decision_latency_cycles,31
+qlb_slice_eco1,bench_lookup_interval_cycles,3.999
+qlb_slice_eco1,bench_workload_end_ns,6835.4
+qlb_slice_eco1,bench_workload_start_ns,893.2
+qlb_slice_eco1,cell_area_um2,8118.55
+qlb_slice_eco1,core_area_um2,56784.7
+qlb_slice_eco1,die_area_um2,58862.3
+qlb_slice_eco1,excepted_endpoints,14736
+qlb_slice_eco1,exceptions,19
+qlb_slice_eco1,hold_slack_ns,0.013969
+qlb_slice_eco1,max_delays_ns,10.7407
+qlb_slice_eco1,period_ns,0.7407
+qlb_slice_eco1,power_mw,176.547
+qlb_slice_eco1,setup_slack_ns,0.026671
+qlb_slice_eco1,synth_cells,48366
+qlb_slice_eco1,timed_endpoints,92139
+qlb_slice_eco1,wire_length_um,604015
