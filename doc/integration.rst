@@ -202,7 +202,7 @@ Sign-off extracts its own parasitics and read +28.1 ps of setup and +14.0 ps of 
 Scan and TAP access
 -------------------
 
-The slice has 24 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds 403 or 404 flops, among them one segment of 97 or 98 flops inside an engine, and the chains hold 30 lockup latches in all (``scan/qlb_slice_chains.txt`` of the hand-off run, the layout of commit 1d86cac). Every ASAP7 scan flop inverts, so the definition gives the parity of each bit. Every ``clk`` flop is on a chain except the three of the reset synchronizer, and the TAP's ``tck`` flops are on none, so the TAP stays usable during scan. For scan, hold ``test_mode`` at 1, shift at up to 100 MHz with ``scan_en`` at 1, and capture at speed with ``scan_en`` at 0.
+The slice has 24 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds 403 or 404 flops, among them one segment of 97 or 98 flops inside an engine, and the chains hold 30 lockup latches in all. Release 1.1 adds two flops, ``u_server_table.read_matched`` at position 86 of chain 9 and ``u_server_table.cross_matched`` at position 272 of chain 20, so that those chains grow from 403 to 404 flops and every element behind each new flop sees one more inversion. You must use the reissued definition (``scan/qlb_slice_chains.txt`` of the release 1.1 package), and you can tell the revision by its IDCODE. Every ASAP7 scan flop inverts, so the definition gives the parity of each bit. Every ``clk`` flop is on a chain except the three of the reset synchronizer, and the TAP's ``tck`` flops are on none, so the TAP stays usable during scan. For scan, hold ``test_mode`` at 1, shift at up to 100 MHz with ``scan_en`` at 1, and capture at speed with ``scan_en`` at 0.
 
 The TAP is an IEEE 1149.1 controller. You can chain it behind the chip's TAP controller. Its instruction register is 4 bits long and captures 4'b0001.
 
@@ -214,7 +214,7 @@ The TAP is an IEEE 1149.1 controller. You can chain it behind the chip's TAP con
      - Data register
    * - 4'b0001
      - IDCODE, selected in Test-Logic-Reset
-     - 32 bits, 32'h0001_0001
+     - 32 bits, 32'h1001_0001 (release 1.0: 32'h0001_0001)
    * - 4'b1000
      - BIST_CTRL
      - 1 bit, the run bit
@@ -225,7 +225,7 @@ The TAP is an IEEE 1149.1 controller. You can chain it behind the chip's TAP con
      - BYPASS
      - 1 bit, captures 0
 
-The IDCODE holds version 4'h0 (bits 31:28), part number 16'h0010 (bits 27:12), manufacturer 11'h000 (bits 11:1) and a fixed 1. Set the manufacturer field through the ``IDCODE_VALUE`` parameter of ``qlb_tap``. ``tdo`` changes on the falling edge of ``tck`` and is driven to 0 outside Shift-IR and Shift-DR, because a slice port has no tri-state driver. On a shared chain you must select it with a multiplexer.
+The IDCODE holds version 4'h1 (bits 31:28; 4'h0 in release 1.0), part number 16'h0010 (bits 27:12), manufacturer 11'h000 (bits 11:1) and a fixed 1. Set the manufacturer field through the ``IDCODE_VALUE`` parameter of ``qlb_tap``. ``tdo`` changes on the falling edge of ``tck`` and is driven to 0 outside Shift-IR and Shift-DR, because a slice port has no tri-state driver. On a shared chain you must select it with a multiplexer.
 
 Memory BIST
 -----------

@@ -3,9 +3,12 @@ Scan chain definitions
 
 The two files here are generated, not written by hand. ``flow/common/scan_stitch.tcl`` writes them during the placement stage of each level (``make place-engine``, ``make place-slice``) into ``build/LEVEL/scan_chains.txt``, and these copies come from the layout built by ``make layout`` at commit 3291a59, the signed-off layout of RTL freeze. Each line gives the chain, the position, the kind (flop, lockup latch or engine segment), the instance and the number of inversions from ``scan_in`` to that register's value. A rebuilt layout writes its own file, which ``make handoff`` delivers.
 
-=========================  ======================================================
-File                       Contents
-=========================  ======================================================
-``qlb_slice_chains.txt``   the 24 chains of the slice, each with one engine segment
-``qlb_engine_chains.txt``  the four segments of one engine
-=========================  ======================================================
+=============================  ======================================================
+File                           Contents
+=============================  ======================================================
+``qlb_slice_chains.txt``       the 24 chains of the slice, each with one engine segment
+``qlb_engine_chains.txt``      the four segments of one engine
+``qlb_slice_1_1_chains.txt``   the 24 chains of the slice in release 1.1
+=============================  ======================================================
+
+``qlb_slice_1_1_chains.txt`` is generated too: the ECO stage of change 1 (``flow/eco1/eco.tcl``, ``make eco1``) reads the release 1.0 definition of the rebuilt layout, inserts the two new flops (``u_server_table.read_matched`` at position 86 of chain 9, ``u_server_table.cross_matched`` at position 272 of chain 20), renumbers the positions behind them and flips their parity, and writes ``build/eco1/scan_chains.txt``. This copy is that file from the release 1.1 run. A tester tells the two definitions apart by the IDCODE: version 4'h1 takes this file.
