@@ -5,6 +5,18 @@ The chip carries eight copies of ``qlb_slice``, one per 200G port. Each copy is 
 
 The signed-off layout is the one that ``make layout`` builds at commit 1d86cac, with the array at the top of the core and an ECO stage after routing. Release 1.0 was signed off on it in the release run of commit c2d12f8 (``runs/release_1_0.rst``), which rebuilt it from a clean checkout into an empty build folder with the same DEF and GDS checksums at both levels, and ran the whole sign-off and the release bars of both levels on it. Figures taken from that layout name their run. "The release run" is that run. "The hand-off run" is the ``make handoff`` step of the release run, which wrote the package below, and its figures equal those of the earlier hand-off run on the same layout (``runs/handoff.rst``). The pin, band and bump tables are generated from the abstract of that layout. If the layout is rebuilt, you must run ``make handoff`` and ``make handoff-pins HANDOFF_PINS_RUN=...`` again and refresh every figure that names the hand-off run.
 
+Release 1.1
+-----------
+
+Release 1.1 (commit 96c5f7e) is an ECO on the layout of release 1.0, signed off in the release 1.1 run (``runs/release_1_1.rst``) and handed off by ``make handoff-eco1``. For the chip, these things changed:
+
+* A HOST decision (path 8'h03) carries the reason of the failed server-ID check in backend bits 1:0, and bits 15:2 are 0: 0 no slot selected, 1 prefix differs, 2 entry invalid, 3 tag differs (interface specification, revision 1.1, section Decision). In release 1.0 the backend of a HOST decision is 0. The path code is unchanged, so a packet buffer built to the 1.0 decision table still sends these packets to the host, and only software that reads the backend of a HOST decision sees the change.
+* The IDCODE is 32'h1001_0001 (version 4'h1). A tester chooses the chain definition by it.
+* The scan chain definition is reissued: two flops are added, in chains 9 and 20 (section Scan and TAP access). Patterns generated for release 1.0 do not fit release 1.1.
+* The Liberty views were written again from the ECO's layout. Against views written from the 1.0 layout in the same way, 133 pins have some arc that differs, and 5 by more than 1 ps at SS: the setup and hold constraints of ``desc_data[400]`` and ``desc_data[349]`` by up to 30.0 ps at SS and 14.0 ps at FF, arcs of ``tck`` and ``clk`` by up to 12.2 ps, and ``scan_in[13]`` by 2.6 ps. The ECO's hold repair padded four endpoints, among them those ports' registers. Use the 1.1 views for chip timing.
+
+These did not change: the pins, their order and the outline (the ECO's frozen check), the LEF abstract (the same file byte for byte as the one written from the 1.0 layout), the constraints, the supply pins and bumps, the clocks and resets, the rate and the 31-cycle latency, the power within 0.1 mW (140.4 mW on the workload and 115.2 mW on the BIST run, against 140.4 mW and 115.1 mW in the 1.0 release run) and the timing summary of the hand-off reports. The engine is the release 1.0 engine.
+
 Hand-off package
 ----------------
 

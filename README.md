@@ -4,57 +4,66 @@ Fjordic-QLB is the QUIC connection-ID dispatcher slice of a transport-offload lo
 
 <img src="doc/images/qlb_slice.png" width="360" alt="Routed qlb_slice: memory array in the north, six engines in two rows in the south centre, M7 bands reserved for the chip's port buses">
 
-The picture shows the routed slice of the run in the table below: the 24 memories in three rows of back-to-back pairs, the six engines below them, the descriptor pins on the west edge, and the ten reserved M7 bands (the supply grid is hidden).
+The picture shows the routed slice of release 1.1 (the ECO's layout, `make pictures-eco1`): the 24 memories in three rows of back-to-back pairs, the six engines below them, the descriptor pins on the west edge, and the ten reserved M7 bands (the supply grid is hidden).
 
 ## Status
 
-The figures below come from the release run of commit c2d12f8 (`runs/release_1_0.rst`): a clean checkout and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=8` (both levels rebuilt to GDS, the whole sign-off of the engine and then the slice with the record check comparing, the own checks, flat timing, the power comparison and the hand-off package), then `make release`. The run rebuilt the layout of commit 1d86cac exactly (the same DEF and GDS checksums at both levels). Later commits change only documents and run records.
+Release 1.1 is the ECO of change 1 on release 1.0: a HOST decision carries the reason of the failed server-ID check in backend bits 1:0, and the IDCODE's version field is 4'h1 (interface specification, revision 1.1). The frozen 1.0 RTL, flow scripts and sign-off configurations are unchanged, `make` still rebuilds the 1.0 layout with the release run's checksums, and the ECO is a scripted stage on that database with its own sign-off configuration, `signoff/qlb_slice_eco1.toml` (`runs/eco1.rst`).
 
-**Signed off:** `qlb_engine`, SIGNOFF PASS (28 checks); `qlb_slice`, SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF). Both passed the sign-off command's release bars too (`signoff run --release`, with nothing open), with the same checks and figures. `signoff/pending` is empty.
+The figures below come from the release 1.1 run (`runs/release_1_1.rst`): a clean clone of commit 26d1bc6 and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, which rebuilt both 1.0 layouts with the release run's checksums, ran the ECO, signed off the engine and the ECO's slice and ran the own checks, flow slack, flat timing and the power comparison; its last step, the hand-off package, stopped at the manifest script, which was fixed in commit b7241f5. The clone was then brought to commit 96c5f7e, which changes no layout or sign-off input, and `make handoff-eco1` and `make release` ran there.
 
-**RTL freeze** is declared on the RTL of commit 3291a59, unchanged since, and the outline is frozen with it: die 244.404 x 240.840 um (58,862 um2), core 240.084 x 236.520 um, held by the locked limits as a goal on `die_area_um2` at both levels (`doc/floorplan.rst`).
+**Signed off:** `qlb_engine`, SIGNOFF PASS (27 checks); `qlb_slice_eco1`, the slice of release 1.1, SIGNOFF PASS (29 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF). Both passed the sign-off command's release bars too (`signoff run --release`, with nothing open): the engine with 28 checks and the ECO's slice with 31, the lock and the record check comparing with `runs/signoff.csv` among them. `signoff/pending` is empty.
 
-| Target | Limit | Measured (release run) |
+**RTL freeze** of release 1.0 is declared on the RTL of commit 3291a59, unchanged since; change 1 is a patch in `eco/` that `make` applies to a copy. The outline is frozen with it: die 244.404 x 240.840 um (58,862 um2), core 240.084 x 236.520 um, held by the locked limits as a goal on `die_area_um2` at both levels (`doc/floorplan.rst`), and by the ECO's frozen check.
+
+| Target | Limit | Measured (release 1.1 run) |
 |---|---|---|
-| `clk` setup slack at SS, 5% OCV, 22 ps uncertainty, all five modes | at least 0 at 740.7 ps | slice +28.1 ps, engine +31.8 ps |
+| `clk` setup slack at SS, 5% OCV, 22 ps uncertainty, all five modes | at least 0 at 740.7 ps | slice +26.7 ps (1.0: +28.1 ps), engine +31.8 ps |
 | hold slack at FF (SS and TT too), 8 ps uncertainty | at least 0 | slice +14.0 ps, engine +14.6 ps |
-| flat timing of both levels' routed netlists and parasitics | agrees with each level within 10 ps | setup +26.0 ps at SS (gap 0.0 ps), hold +8.2 ps at FF (gap 6.1 ps) |
-| BIST select registers' own paths (`make select-paths`, tap mode) | timed, not negative | 24 of 24 timed; setup +42.2 ps at SS, hold +18.1 ps at FF |
+| ECO: released cells kept | frozen ports, pins, pin order, outline, placement | kept; 17 cells added, 9 removed, 3 resized, 0 moved, 58 nets rerouted (goals 30, 9, 150) |
+| ECO: worst path from `dec_ready` at SS, the stage's own timing | not worse than 1.0 | +27.4 ps before and after |
+| flat timing of both levels' routed netlists and parasitics | agrees with each level within 10 ps | setup +26.0 ps at SS (gap 0.0 ps), hold +12.4 ps at FF (gap 1.9 ps) |
+| BIST select registers' own paths (`make select-paths`, tap mode) | timed, not negative | 24 of 24 timed; setup +42.2 ps at SS, hold +20.1 ps at FF |
 | sustained lookup interval (six engines) | at most 4.0 cycles | 3.999 cycles |
 | decision latency without back-pressure | at most 32 cycles | 31 cycles |
 | BIST run on all 24 memories | under 50,000 cycles | 10,534 cycles, fault named by the status |
 | static IR drop, slice / engine | 2.0% / 0.4% | 1.58% VDD, 1.70% VSS at 176.5 mW, bumps as sources / 0.18% on each rail |
 | SLVT share of all cells | at most 25% | 7.7% |
 | hold buffers | under 7% of cell area | 3.13% slice, 1.42% engine |
-| scan chains | 24, lengths within 2 flops | 24 chains of 403 to 404 flops, 30 lockup latches, shift simulated through every chain of the routed netlist |
+| scan chains | 24, lengths within 2 flops | 24 chains of 403 to 404 flops, 30 lockup latches, shift simulated through every chain of the routed netlist with the reissued definition |
 | outline | die area at most 58,863 um2 (slice), 1,413 um2 (engine) | 58,862 um2, 1,412.5 um2 |
-| utilization with halos and engines | 62% starting | 62.0% placed |
-| M7 tracks reserved | one third | 33.5% (10 bands of 128 tracks) |
-| global routing before detailed routing | no overflow | 1 gcell edge over its adjusted capacity by one track (open, below) |
-| DRC (kit deck) | no class of error beyond a stock block's | none judged; 315 of the 625 windows checked over nine draws (open, below) |
-| equivalence of the routed netlists with the RTL | equivalent | EQUIVALENT at both levels |
-| BIST run in simulation of the routed netlist | passes | passes, with each of three injected faults named (sign-off gatesim, final netlist) |
-| four-state reset simulation | no control output unknown after reset | 0 unknown samples |
-| coverage of RTL lines and branches | 90% | 99.3% of lines, 99.7% of branches |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 (93%), 16 of 20 (80%); engine 28 of 30 (93%), 20 of 20; each survivor has a closed proof (`make mutant-proofs`) |
-| power, workload and BIST run (TT) | BIST within the grid's budget | 140.4 mW and 115.1 mW (ratio 0.82), under the 176.5 mW of the drop check |
-| size | about 80,000 cells | 86,605 cells in all levels |
+| M7 tracks reserved | one third | 33.5% (10 bands of 128 tracks), no M7 wire of the slice in a band |
+| global routing before detailed routing | no overflow | 1 gcell edge over its adjusted capacity by one track in the 1.0 layout (open, below) |
+| DRC (kit deck) | no class of error beyond a stock block's | none judged; 315 of the 625 windows of the 1.0 layout checked over nine draws (open, below) |
+| equivalence of the routed netlists with the RTL | equivalent | EQUIVALENT at both levels, the ECO's netlist against the patched RTL |
+| bench and gate-level simulation of the ECO's netlist | passes | 16 of 16 bench items on the patched RTL, gatesim 24 of 24 on the synthesized and final netlists |
+| four-state reset simulation | no control output unknown after reset | 0 unknown samples (patched RTL and the ECO's synthesized netlist) |
+| coverage of RTL lines and branches | 90% | 99.35% of lines, 99.66% of branches |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 (93%), 16 of 20 (80%); engine 28 of 30 (93%), 20 of 20; each survivor has a closed proof on the patched copy (`make mutant-proofs-eco1`) |
+| power, workload and BIST run (TT) | BIST within the grid's budget | 140.4 mW and 115.2 mW (ratio 0.82), under the 176.5 mW of the drop check |
+| size | about 80,000 cells | 86,607 cells in all levels |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. It hands over the slice at full size, with its six engines, as the package that `make handoff` writes (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and constraints of both levels, timing, IR and power reports, scan chains, TAP map and a manifest), described in `doc/integration.rst`.
+Release 1.1 is commit 96c5f7e, tagged `v1.1` in the repository where it was made (a fresh clone lists no tags, so the commit is what names it). `make handoff-eco1` writes its package from the ECO's database, with the reissued scan chain definition (also in `doc/scan/qlb_slice_1_1_chains.txt`), the TAP map with the new IDCODE and the revision 1.1 decision table. `doc/integration.rst` says what changed for the chip: the HOST backend, the IDCODE, the chain definition and two ports' timing in the Liberty views. The pins and the LEF are those of release 1.0.
 
-Signed off: both levels, in every mode and corner of the specification, under the release bars of the sign-off command, and the project's own checks of the targets that sign-off does not measure (`doc/own_checks.rst`).
+Signed off: the engine and the ECO's slice in every mode and corner of the specification, under the release bars of the sign-off command, and the project's own checks on the ECO's database.
 
 Open, with the reason:
 
-- DRC: the deck has run on 315 of the slice's 625 windows over nine draws, all clean, and the other 310 are unchecked. Each draw takes about 45 minutes and favours some windows (`runs/slice_drc_windows.rst`).
-- Global routing ends with one gcell edge over its adjusted capacity by one track, in the array's central channel. It has free tracks without the layer adjustments, and detailed routing left no violation; wider channels moved the edge elsewhere (`runs/slice_congestion.rst`).
-- The slice-24 mutant is caught by a check of the implementation's configuration latency (edge 7 on a quiet slice), which the specification leaves free up to 32 cycles (`doc/verification.rst`).
+- DRC: the deck has run on 315 of the slice's 625 windows of the 1.0 layout over nine draws, all clean, and the other 310 are unchecked. The release 1.1 run's DRC check drew its own windows and passed; which ones it drew is not recorded. Each draw takes about 45 minutes and favours some windows (`runs/slice_drc_windows.rst`).
+- Global routing of the 1.0 layout ends with one gcell edge over its adjusted capacity by one track, in the array's central channel. Detailed routing left no violation (`runs/slice_congestion.rst`).
+- The sign-off setup slack of the slice went from +28.1 ps to +26.7 ps on the same path, from `dec_ready` into `u_decision.count`, whose cells are all released ones. The cause was not traced (`runs/eco1.rst`).
+- The hold repair of the ECO padded four endpoints, which moved the setup and hold constraints of `desc_data[400]` and `desc_data[349]` in the Liberty views by up to 30 ps at SS (`doc/integration.rst`).
+- The slice-24 mutant is caught by a check of the implementation's configuration latency, which the specification leaves free up to 32 cycles (`doc/verification.rst`).
 - No chip floorplan has yet placed the abstract or routed over its M7 bands.
-- `make model` runs outside CI by design; its last run passed (`doc/model.rst`).
+- `make model` runs outside CI by design; its last run passed (`doc/model.rst`). Change 1 does not touch the affinity ordering that the models check.
 
 Estimates: the memories have only a typical-corner model (`fakeram_256x64`), so every memory path, the memories' power (which the model charges for every clock, enabled or not) and the drop computed at that power are estimates (`doc/integration.rst`, section Estimates).
+
+## Release 1.0
+
+Release 1.0 is commit c2d12f8 (`runs/release_1_0.rst`), tagged `v1.0` in the repository where it was made. `make signoff-1.0` and `make release-1.0` still sign it off from the frozen files, `signoff/qlb_slice.toml` among them, and `make handoff` writes its package.
 
 ## Using the repository
 
@@ -62,15 +71,18 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci` (bench, coverage and mutants, synthesis, layout of both levels to GDS, flow slack, early sign-off, floorplan check, equivalence, own checks and their failure cases, the surviving-mutant proofs); 2,598 s (11 of 11 steps) on a clean clone of commit c2d12f8, the release run's, with an empty HOME and no other run on the machine |
-| `make synth layout` | synthesis and every layout stage of both levels, each rerun only when its inputs' content changes |
-| `make signoff` | rebuilds both levels and runs the whole sign-off of the engine, then the slice, then the own checks, flow slack, flat timing, the power comparison and `make handoff`; `THREADS` sets the layout's threads (4 repeats the signed-off layout), `SIGNOFF_JOBS` the sign-off runs' cores |
-| `make release` | after `make signoff` on the same build, the sign-off command's release bars on the engine and then the slice |
+| `.ci/run` | the test command: a clean build and `make ci`, which runs the benches, coverage and mutants of the release and of the patched copy beside synthesis, layout of both levels to GDS and the ECO stage, then flow slack, early sign-off, floorplan check, cells, equivalence of both levels and of the ECO's netlist with the patched RTL, the own checks and their failure cases, and the surviving-mutant proofs of both source trees, in groups side by side; 1,342 s on a clean clone of commit c9ec1df with an empty HOME, where 13 of 15 steps passed and the two steps of the patched copy failed as they should then, since its bench patch was not yet written; the run on the release commit is in `runs/README.rst` |
+| `make synth layout` | synthesis and every layout stage of both levels of release 1.0, each rerun only when its inputs' content changes |
+| `make eco1` | checks the 1.0 layout against the release run's checksums (`eco/release_1_0.sha256`), synthesizes the patched RTL, computes the patch and runs the ECO stage and its finish into `build/eco1/` |
+| `make bench-eco1`, `make mutant-proofs-eco1` | the bench, coverage and mutants, and the mutant proofs, on the patched copy of the sources (`make eco1-sources` writes it from `eco/*.patch`) |
+| `make signoff` | rebuilds both 1.0 levels, runs the ECO, and runs the whole sign-off of the engine and then of the ECO's slice, the own checks, flow slack, flat timing, the power comparison and the hand-off package of the ECO; `THREADS` sets the layout's threads (4 repeats the signed-off layout), `SIGNOFF_JOBS` the sign-off runs' cores, `SIGNOFF_RECORD=--record` renews the ECO's rows of `runs/signoff.csv` |
+| `make release` | after `make signoff` on the same build, the sign-off command's release bars on the engine and then the ECO's slice |
+| `make signoff-1.0`, `make release-1.0` | the same for release 1.0, with `signoff/qlb_slice.toml` |
 | `make model` | the two Murphi models of the affinity ordering (needs Debian's `rumur`; outside CI) |
-| `make pictures` | layout pictures of both routed levels |
-| `make power-compare` | power of the routed slice on the workload and on the BIST run, compared |
-| `make handoff` | the hand-off package of the signed-off build (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, constraints, timing, IR and power reports, scan chains, TAP map, manifest) in `build/handoff/`; `make handoff-cases` shows its scripts failing on bad inputs |
-| `make flat-timing` | flat timing of both levels' routed netlists at SS and FF |
+| `make pictures`, `make pictures-eco1` | layout pictures of both routed levels, with the 1.0 or the ECO's slice |
+| `make power-compare-eco1` | power of the ECO's routed slice on the workload and on the BIST run, compared (`make power-compare` for 1.0) |
+| `make handoff-eco1` | the hand-off package of release 1.1 (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, constraints, timing, IR and power reports, scan chains, TAP map, manifest) in `build/handoff/`; `make handoff` writes that of 1.0, and `make handoff-cases` shows its scripts failing on bad inputs |
+| `make flat-timing-eco1`, `make own-checks-eco1` | flat timing and the own checks on the ECO's database (without `-eco1`, on release 1.0) |
 | `make mutant-proofs` | the proofs that the eight surviving mutants change no port where the slice uses them, each with a twin that must fail |
 | `make select-paths` | times each BIST select register's own paths to its memory in the tap mode, at SS and FF |
 | `tb/run_bench.sh` | every run of the top-level testbench in Verilator |
@@ -93,3 +105,5 @@ Put `build/` where you like (it may be a link to a cache folder); nothing in it 
 | `doc/integration.rst` | notes for chip integration |
 | `runs/README.rst` | the table of runs and their records |
 | `runs/release_1_0.rst` | the release 1.0 run: commands, verdicts, figures and step times |
+| `runs/eco1.rst` | the ECO of change 1: the patch, the ECO stage's runs and the before-and-after table |
+| `runs/release_1_1.rst` | the release 1.1 run: commands, verdicts, figures and step times |
