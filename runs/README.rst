@@ -338,4 +338,4 @@ Release 1.1
 
 * ``eco1.rst``: the ECO of change 1 on release 1.0, its patch, the two runs of its stage (setup -4.4 ps after the patch alone, +8.9 ps after repair to a zero margin, +27.4 ps after repair to a 20 ps margin, as in 1.0) and the before-and-after table.
 * ``release_1_1.rst``: the release 1.1 run on a clean clone, commit 26d1bc6 and then 96c5f7e: ``qlb_engine`` and ``qlb_slice_eco1`` SIGNOFF PASS in sign-off (27 and 29 checks) and under the release bars (28 and 31), setup +26.7 ps, hold +14.0 ps, IR 1.70%. Excerpts in ``excerpts/*_1_1_*.txt`` and ``excerpts/qlb_slice_eco1_*.txt``; the older excerpt files hold the release 1.0 run.
-* CI: a clean clone of commit c9ec1df with an empty HOME ran 15 steps in 1,342 s, 13 passing; the two steps of the patched copy failed because its bench patch was not yet written then.
+* CI: a clean clone of commit c9ec1df with an empty HOME ran 15 steps in 1,342 s, 13 passing; the two steps of the patched copy failed because its bench patch was not yet written then. A clean clone of the release commit 96c5f7e with an empty HOME passed 15 of 15 steps in 1,339 s.

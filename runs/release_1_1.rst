@@ -64,4 +64,4 @@ Not checked
 -----------
 
 * DRC ran on the windows that sign-off drew in this run, which it does not name; 310 of the 625 windows of the 1.0 layout have never been checked by the project's own tally.
-* The CI run of the release commit was not finished when this record was written.
+* CI on a clean clone of the release commit with an empty HOME passed 15 of 15 steps in 1,339 s (``runs/README.rst``).
