@@ -6,11 +6,14 @@ MEMORY_MODEL := sim/fakeram_256x64.sv
 RESET_X_BENCH := tests/reset_x/qlb_reset_x_tb.sv
 SCAN_SHIFT_BENCH := tests/scan_shift/scan_shift_tb.sv
 OWN_CASES := tests/cases/own_checks
+# A grade names its clock period, which every run of its bench is given
+BENCH_PERIOD ?=
+BENCH_PERIOD_PLUSARG = $(if $(BENCH_PERIOD),+period_ns=$(BENCH_PERIOD))
 
 # Four-state simulation
-# $(1) file list, $(2) top, $(3) log. Passes on exit 0 with the test's own PASS line.
+# $(1) file list, $(2) top, $(3) log, $(4) plusargs. Passes on exit 0 with the test's own PASS line.
 define own_simulation
-$(POPPY) sim -f $(1) --top $(2) -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) > $(3) 2>&1; \
+$(POPPY) sim -f $(1) --top $(2) -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1; \
   status=$$?; \
   grep -E '^[a-z_]+ [0-9.-]+ limit [0-9.]+ (PASS|FAIL)$$' $(3) || echo "$(2): no result line in $(3)"; \
   [ $$status -eq 0 ] && grep -qE ' PASS$$' $(3) \
@@ -52,27 +55,27 @@ reset-x-rtl: $(SLICE_BUILD)/files.f
 	@$(call own_cell_models,$(CHECKS_DIR)/reset_x/rtl,)
 	@{ echo "-f $(CHECKS_DIR)/reset_x/rtl/cells.f"; cat $<; echo $(MEMORY_MODEL); echo $(RESET_X_BENCH); } \
 	  > $(CHECKS_DIR)/reset_x/rtl/files.f
-	@$(call own_simulation,$(CHECKS_DIR)/reset_x/rtl/files.f,qlb_reset_x_tb,$(CHECKS_DIR)/reset_x/rtl/sim.log)
+	@$(call own_simulation,$(CHECKS_DIR)/reset_x/rtl/files.f,qlb_reset_x_tb,$(CHECKS_DIR)/reset_x/rtl/sim.log,$(BENCH_PERIOD_PLUSARG))
 
-reset-x-slice: $(BUILD)/engine/synth.v $(SLICE_BUILD)/synth.v
+reset-x-slice: $(ENGINE_BUILD)/synth.v $(SLICE_BUILD)/synth.v
 	@echo "reset X: qlb_slice netlist $(SLICE_BUILD)/synth.v"
 	@$(call own_cell_models,$(CHECKS_DIR)/reset_x/netlist,$^)
 	@{ echo "-f $(CHECKS_DIR)/reset_x/netlist/cells.f"; echo "-f $(CHECKS_DIR)/reset_x/netlist/netlists.f"; \
 	   echo $(MEMORY_MODEL); echo $(RESET_X_BENCH); } > $(CHECKS_DIR)/reset_x/netlist/files.f
-	@$(call own_simulation,$(CHECKS_DIR)/reset_x/netlist/files.f,qlb_reset_x_tb,$(CHECKS_DIR)/reset_x/netlist/sim.log)
+	@$(call own_simulation,$(CHECKS_DIR)/reset_x/netlist/files.f,qlb_reset_x_tb,$(CHECKS_DIR)/reset_x/netlist/sim.log,$(BENCH_PERIOD_PLUSARG))
 
 # Scan shift through every chain of the last netlist of a level
 .PHONY: scan-shift scan-shift-engine scan-shift-slice
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
 
-scan-shift-engine: $(call last_output,engine)
-	@echo "scan shift: qlb_engine $(call last_netlist,engine)"
-	@$(call own_scan_shift_setup,$(CHECKS_DIR)/scan_shift/engine,$(call last_netlist,engine),$(BUILD)/engine/scan_chains.txt)
+scan-shift-engine: $(ENGINE_BUILD)/final.odb
+	@echo "scan shift: qlb_engine $(ENGINE_BUILD)/final.v"
+	@$(call own_scan_shift_setup,$(CHECKS_DIR)/scan_shift/engine,$(ENGINE_BUILD)/final.v,$(ENGINE_BUILD)/scan_chains.txt)
 	@$(call own_simulation,$(CHECKS_DIR)/scan_shift/engine/files.f,scan_shift_tb,$(CHECKS_DIR)/scan_shift/engine/sim.log)
 
-scan-shift-slice: $(call last_output,slice) $(call last_output,engine)
-	@echo "scan shift: qlb_slice $(call checked_netlist,slice) with $(call last_netlist,engine)"
-	@$(call own_scan_shift_setup,$(CHECKS_DIR)/scan_shift/slice,$(call checked_netlist,slice),$(SLICE_BUILD)/scan_chains.txt,$(call last_netlist,engine),$(BUILD)/engine/scan_chains.txt)
+scan-shift-slice: $(SLICE_BUILD)/final.odb $(ENGINE_BUILD)/final.odb
+	@echo "scan shift: qlb_slice $(call checked_netlist,slice) with $(ENGINE_BUILD)/final.v"
+	@$(call own_scan_shift_setup,$(CHECKS_DIR)/scan_shift/slice,$(call checked_netlist,slice),$(SLICE_BUILD)/scan_chains.txt,$(ENGINE_BUILD)/final.v,$(ENGINE_BUILD)/scan_chains.txt)
 	@$(call own_simulation,$(CHECKS_DIR)/scan_shift/slice/files.f,scan_shift_tb,$(CHECKS_DIR)/scan_shift/slice/sim.log)
 
 # Simulations on the own checks' cases
@@ -100,7 +103,7 @@ own-simulation-cases: $(BUILD)/slice/files.f
 # select at 0 by case analysis and the power tool gives every pin it holds constant no activity.
 POWER_DIR := $(BUILD)/power
 POWER_SLICE ?= $(SLICE_BUILD)
-POWER_ENGINE ?= $(BUILD)/engine
+POWER_ENGINE ?= $(ENGINE_BUILD)
 POWER_RECORD ?= $(SLICE_BUILD)/signoff_record
 POWER_CYCLES ?= 2000
 POWER_CASES := workload bist
@@ -120,7 +123,7 @@ power_plusargs = $(shell $(PYTHON) -c 'import json; runs = [run for run in json.
 
 # Power script in a session of its own
 # $(1) case, $(2) mode, $(3) activity file
-power_command = env CORNER=TT BUILD_DIR=$(POWER_SLICE) ENGINE_BUILD=$(POWER_ENGINE) POWER_CASE=$(1) POWER_MODE=$(2) \
+power_command = env CORNER=TT BUILD_DIR=$(POWER_SLICE) $(CHECK_SETTINGS) ENGINE_BUILD=$(POWER_ENGINE) POWER_CASE=$(1) POWER_MODE=$(2) \
   POWER_ACTIVITY=$(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/power_compare.tcl
 
 # Simulation of a power case
@@ -131,7 +134,7 @@ set -f; plusargs="$(call power_plusargs,$(1))"; \
   [ -n "$$plusargs" ] || { echo "power: no single +test=$(1) run in design.json"; exit 1; }; \
   start=$$(date +%s); \
   $(POPPY) sim -f $(POWER_DIR)/sim/files.f --top qlb_tb --top activity_dump -nospecify --seed 1 \
-    --threads $(THREADS) --build-threads $(THREADS) $$plusargs $(POWER_WINDOW_$(1)) +activity_case=$(1) \
+    --threads $(THREADS) --build-threads $(THREADS) $$plusargs $(BENCH_PERIOD_PLUSARG) $(POWER_WINDOW_$(1)) +activity_case=$(1) \
     +activity_cycles=$(POWER_CYCLES) +activity_finish +activity_file=$(POWER_DIR)/$(1).vcd \
     > $(POWER_DIR)/$(1)_simulation.log 2>&1; \
   status=$$?; \

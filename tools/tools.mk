@@ -47,7 +47,7 @@ env BUILD_DIR=$(BUILD)/$(1) \
     SDC=$(FLOW_SDC_$(1)) \
     PLATFORM_DIR=$(PLATFORM) \
     FLOW_STAGE=$(2) \
-    FLOW_STAGE_SCRIPT=flow/$(1)/$(2).tcl \
+    FLOW_STAGE_SCRIPT=flow/$(or $(FLOW_$(1)),$(1))/$(2).tcl \
     $(3) \
     $(LAYPNR) -threads $(THREADS) -no_splash -exit \
       --run-record $(BUILD)/$(1)/$(4).run.json tools/hooks/stage.tcl \
