@@ -92,13 +92,19 @@ SLICE_BUILD ?= $(BUILD)/slice
 SLICE_LEVEL ?= slice
 SLICE_SOURCES ?= .
 SLICE_CHAINS_STAGE ?= place
-level_build = $(if $(filter slice,$(1)),$(SLICE_BUILD),$(BUILD)/$(1))
+# The grade's constraints lie in folders named with this suffix.
+CONSTRAINTS_SUFFIX ?=
+# Settings of the timing scripts that read a slice build
+CHECK_SETTINGS = ENGINE_BUILD=$(ENGINE_BUILD) ENGINE_VIEWS=$(ENGINE_BUILD)/views CONSTRAINTS_DIR=constraints/slice$(CONSTRAINTS_SUFFIX)
+ENGINE_BUILD ?= $(BUILD)/engine
+level_build = $(if $(filter slice,$(1)),$(SLICE_BUILD),$(if $(filter engine,$(1)),$(ENGINE_BUILD),$(BUILD)/$(1)))
+level_output = $(call level_build,$(1))/final.odb
 checked_netlist = $(call level_build,$(1))/final.v
 
 # Sources of a layout stage
 # The stage script and the project's scripts that it sources, found by the stamp.
-layout_sources = --sources flow/$(1)/$(2).tcl --sources tools/hooks/stage.tcl \
-                 $(FLOW_SDC_$(1)) $(wildcard constraints/$(1)/*.sdc) $(NEEDS_$(2)_$(1))
+layout_sources = --sources flow/$(or $(FLOW_$(1)),$(1))/$(2).tcl --sources tools/hooks/stage.tcl \
+                 $(FLOW_SDC_$(1)) $(wildcard constraints/$(1)/*.sdc) $(NEEDS_$(2)_$(1)) $(GRADE_SETTINGS_$(1))
 NEEDS_floorplan_slice = $(BUILD)/engine/views.stamp
 NEEDS_place_slice = $(BUILD)/engine/scan_chains.txt
 
@@ -264,9 +270,9 @@ SCAN_BALANCE := 2
 SCAN_CHAINS_engine := 4
 SCAN_CHAINS_slice := 24
 SCAN_OPTIONS_engine :=
-SCAN_OPTIONS_slice = --exclude u_reset_sync --block-chains $(BUILD)/engine/scan_chains.txt
+SCAN_OPTIONS_slice = --exclude u_reset_sync --block-chains $(ENGINE_BUILD)/scan_chains.txt
 HOLD_OPTIONS_engine :=
-HOLD_OPTIONS_slice = --block $(call last_netlist,engine)
+HOLD_OPTIONS_slice = --block $(ENGINE_BUILD)/final.v
 # Before clock tree synthesis of a level, hold-buffers fails by design. Set
 # HOLD_UNREPAIRED=--allow-unrepaired to print its figure without failing.
 HOLD_UNREPAIRED ?=
@@ -276,17 +282,17 @@ own-checks: slvt-share hold-buffers scan-chains reset-x scan-shift select-paths
 hold-buffers: $(addprefix hold-buffers-,$(LEVELS))
 scan-chains: $(addprefix scan-chains-,$(LEVELS))
 
-slvt-share: $(call last_output,slice) $(call last_output,engine)
+slvt-share: $(call level_output,slice) $(call level_output,engine)
 	@echo "SLVT share: qlb_slice with its engines"
-	$(PYTHON) scripts/check_slvt_share.py $(call checked_netlist,slice) $(call last_netlist,engine) --limit $(SLVT_LIMIT)
+	$(PYTHON) scripts/check_slvt_share.py $(call checked_netlist,slice) $(ENGINE_BUILD)/final.v --limit $(SLVT_LIMIT)
 
 define own_check_rules
 .PHONY: hold-buffers-$(1) scan-chains-$(1)
-hold-buffers-$(1): $(sort $(call last_output,$(1)) $(if $(filter slice,$(1)),$(call last_output,engine)))
+hold-buffers-$(1): $(sort $(call level_output,$(1)) $(if $(filter slice,$(1)),$(call level_output,engine)))
 	@echo "hold buffers: $(TOP_$(1))"
 	$(PYTHON) scripts/check_hold_buffers.py $(call checked_netlist,$(1)) $(HOLD_OPTIONS_$(1)) --limit $(HOLD_LIMIT) $(HOLD_UNREPAIRED)
 
-scan-chains-$(1): $(sort $(call last_output,$(1)) $(if $(filter slice,$(1)),$(call last_output,engine)))
+scan-chains-$(1): $(sort $(call level_output,$(1)) $(if $(filter slice,$(1)),$(call level_output,engine)))
 	@echo "scan chains: $(TOP_$(1))"
 	$(PYTHON) scripts/check_scan_chains.py $(call checked_netlist,$(1)) $(call level_build,$(1))/scan_chains.txt \
 	  --chains-expected $(SCAN_CHAINS_$(1)) --max-spread $(SCAN_BALANCE) $(SCAN_OPTIONS_$(1))
@@ -352,10 +358,10 @@ mutant-proofs-open:
 FLAT_CORNERS := SS FF
 
 .PHONY: flat-timing
-flat-timing: $(call last_output,slice) $(call last_output,engine)
+flat-timing: $(call level_output,slice) $(call level_output,engine)
 	@mkdir -p $(SLICE_BUILD)/flat
 	@$(foreach corner,$(FLAT_CORNERS),echo "flat timing: qlb_slice $(corner)" && \
-	  ( $(call timing_script,scripts/flat_timing.tcl,CORNER=$(corner) BUILD_DIR=$(SLICE_BUILD) PLATFORM_DIR=$(PLATFORM),$(SLICE_BUILD)/flat/$(corner).log) ) && ) true
+	  ( $(call timing_script,scripts/flat_timing.tcl,CORNER=$(corner) BUILD_DIR=$(SLICE_BUILD) $(CHECK_SETTINGS) PLATFORM_DIR=$(PLATFORM),$(SLICE_BUILD)/flat/$(corner).log) ) && ) true
 
 # BIST select paths
 # Each wrapper's select register changes at every BIST start and end. Its own paths to the
@@ -366,7 +372,7 @@ SELECT_CORNERS := SS FF
 select-paths: $(call last_output,slice)
 	@mkdir -p $(SLICE_BUILD)/select
 	@$(foreach corner,$(SELECT_CORNERS),echo "select paths: qlb_slice tap $(corner)" && \
-	  { $(call timing_run,scripts/select_paths.tcl,CORNER=$(corner) BUILD_DIR=$(SLICE_BUILD) PLATFORM_DIR=$(PLATFORM)) \
+	  { $(call timing_run,scripts/select_paths.tcl,CORNER=$(corner) BUILD_DIR=$(SLICE_BUILD) $(CHECK_SETTINGS) PLATFORM_DIR=$(PLATFORM)) \
 	    > $(SLICE_BUILD)/select/$(corner).log 2>&1; status=$$?; grep -E '^select paths: (worst|tap)' $(SLICE_BUILD)/select/$(corner).log; \
 	    [ $$status -eq 0 ]; } && ) true
 
@@ -381,28 +387,29 @@ drc-windows: $(call last_output,slice)
 
 # Layout pictures
 .PHONY: pictures
-pictures: $(call last_output,engine) $(SLICE_BUILD)/final.odb
-	@mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/engine/final.def PICTURE_PNG=$(BUILD)/pictures/qlb_engine.png \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/pictures/qlb_engine.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_PNG=$(BUILD)/pictures/qlb_slice.png \
-	  PICTURE_LEFS=$(BUILD)/engine/views/qlb_engine.lef \
-	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/pictures/qlb_slice.log 2>&1
+PICTURES ?= $(BUILD)/pictures
+pictures: $(call level_output,engine) $(SLICE_BUILD)/final.odb
+	@mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_BUILD)/final.def PICTURE_PNG=$(PICTURES)/qlb_engine.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(PICTURES)/qlb_engine.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_PNG=$(PICTURES)/qlb_slice.png \
+	  PICTURE_LEFS=$(ENGINE_BUILD)/views/qlb_engine.lef \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(PICTURES)/qlb_slice.log 2>&1
 
 # Hand-off views for chip integration
 # Every file comes from the signed-off build of both levels. The slice's Liberty views are
 # written one corner a session, as for the engine, and every timing report reads one mode and
 # one corner. The IR reports use the sign-off record's figures beside the project's own
 # estimate. Set HANDOFF_RECORD=none to leave the record out, and the reports say so.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_TIMING_CORNERS := SS FF
 HANDOFF_MODES_slice := func shift capture mbist tap
 HANDOFF_MODES_engine := func shift
 HANDOFF_RECORD ?= $(SLICE_BUILD)/signoff_record
 HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(addprefix $(call level_build,$(level))/,final.odb final.def final.v final.spef final.gds scan_chains.txt)) \
-  $(BUILD)/engine/views/qlb_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/engine/views/qlb_engine_$(corner).lib) \
+  $(ENGINE_BUILD)/views/qlb_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_BUILD)/views/qlb_engine_$(corner).lib) \
   $(SLICE_BUILD)/power_sources.toml
 
 # The target packs the build as it stands and rebuilds nothing, so it checks its inputs itself.
@@ -426,7 +433,7 @@ handoff-inputs:
 handoff-views: handoff-inputs
 	@mkdir -p $(HANDOFF)/slice
 	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: qlb_slice views $(corner)" && \
-	  $(call layout,$(SLICE_LEVEL),abstract,CORNER=$(corner) ABSTRACT_SOURCE=$(SLICE_BUILD)/final.odb $(STAGE_SETTINGS_slice),abstract_$(corner)) && \
+	  $(call layout,$(SLICE_LEVEL),abstract,CORNER=$(corner) ABSTRACT_SOURCE=$(SLICE_BUILD)/final.odb $(or $(STAGE_SETTINGS_$(SLICE_LEVEL)),$(STAGE_SETTINGS_slice)),abstract_$(corner)) && \
 	  cp $(SLICE_BUILD)/views/qlb_slice_$(corner).lib $(HANDOFF)/slice/ && ) true
 	@$(PYTHON) scripts/handoff_lef.py --lef $(SLICE_BUILD)/views/qlb_slice.lef --def $(SLICE_BUILD)/final.def \
 	  --tech $(TECH_LEF) -o $(HANDOFF)/slice/qlb_slice.lef
@@ -440,18 +447,18 @@ handoff-files: handoff-inputs
 	@cp $(SLICE_BUILD)/final.gds $(HANDOFF)/slice/qlb_slice.gds
 	@cp $(SLICE_BUILD)/final.v $(HANDOFF)/slice/qlb_slice.v
 	@cp $(SLICE_BUILD)/final.spef $(HANDOFF)/slice/qlb_slice.spef
-	@cp $(BUILD)/engine/final.gds $(HANDOFF)/engine/qlb_engine.gds
-	@cp $(BUILD)/engine/final.v $(HANDOFF)/engine/qlb_engine.v
-	@cp $(BUILD)/engine/final.spef $(HANDOFF)/engine/qlb_engine.spef
-	@cp $(BUILD)/engine/views/qlb_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/engine/views/qlb_engine_$(corner).lib) $(HANDOFF)/engine/
+	@cp $(ENGINE_BUILD)/final.gds $(HANDOFF)/engine/qlb_engine.gds
+	@cp $(ENGINE_BUILD)/final.v $(HANDOFF)/engine/qlb_engine.v
+	@cp $(ENGINE_BUILD)/final.spef $(HANDOFF)/engine/qlb_engine.spef
+	@cp $(ENGINE_BUILD)/views/qlb_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_BUILD)/views/qlb_engine_$(corner).lib) $(HANDOFF)/engine/
 	@$(foreach level,$(LEVELS),cp $(SIGNOFF_DIR)/sdc.tcl $(HANDOFF)/$(level)/constraints/ && \
-	  for file in constraints/$(level)/*.sdc; do \
+	  for file in constraints/$(level)$(CONSTRAINTS_SUFFIX)/*.sdc; do \
 	    sed 's|^source $(SIGNOFF_DIR)/sdc.tcl$$|source [file join [file dirname [info script]] sdc.tcl]|' $$file \
 	      > $(HANDOFF)/$(level)/constraints/$$(basename $$file); \
 	  done && \
 	  ! grep -l '$(SIGNOFF_DIR)' $(HANDOFF)/$(level)/constraints/*.sdc && ) true
 	@cp $(SLICE_BUILD)/scan_chains.txt $(HANDOFF)/scan/qlb_slice_chains.txt
-	@cp $(BUILD)/engine/scan_chains.txt $(HANDOFF)/scan/qlb_engine_chains.txt
+	@cp $(ENGINE_BUILD)/scan_chains.txt $(HANDOFF)/scan/qlb_engine_chains.txt
 	@cp doc/tap.rst $(HANDOFF)/scan/tap.rst
 
 # Timing of every mode, one mode and one corner a session
@@ -472,18 +479,18 @@ handoff-timing: handoff-inputs
 # the final DEF: on the same grid and load, the layout tool's own solver read 4 to 12% more
 # drop than OpenROAD's, which sign-off runs (runs/handoff.rst).
 HANDOFF_IR_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEF) \
-  $(BUILD)/engine/views/qlb_engine.lef
+  $(ENGINE_BUILD)/views/qlb_engine.lef
 handoff-power: POWER_DIR := $(HANDOFF_WORK)/power
 handoff-power: handoff-inputs
 	@mkdir -p $(HANDOFF)/power $(POWER_DIR)/sim $(HANDOFF_WORK)/ir
-	@$(call own_cell_models,$(POWER_DIR)/sim,$(BUILD)/engine/final.v $(SLICE_BUILD)/final.v) > $(POWER_DIR)/cell_models.log \
+	@$(call own_cell_models,$(POWER_DIR)/sim,$(ENGINE_BUILD)/final.v $(SLICE_BUILD)/final.v) > $(POWER_DIR)/cell_models.log \
 	  || { cat $(POWER_DIR)/cell_models.log; exit 1; }
 	@{ echo "-f $(POWER_DIR)/sim/cells.f"; echo "-f $(POWER_DIR)/sim/netlists.f"; \
 	   for file in $(POWER_FILES); do echo $$file; done; } > $(POWER_DIR)/sim/files.f
 	@$(foreach case,$(POWER_CASES),echo "handoff: power $(case)" && ( $(call power_simulation,$(case)) ) && \
 	  ( $(call power_case,$(case)) ) && ) true
 	@echo "handoff: instance power of the workload"
-	@( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(SLICE_BUILD) ENGINE_BUILD=$(BUILD)/engine \
+	@( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(SLICE_BUILD) $(CHECK_SETTINGS) \
 	    POWER_ACTIVITY=$(POWER_DIR)/workload.vcd HANDOFF_INSTANCES=$(HANDOFF_WORK)/ir/instances.tsv PLATFORM_DIR=$(PLATFORM),$(HANDOFF_WORK)/ir/instances.log) )
 	@echo "handoff: drop of each rail"
 	@IR_DATABASE=$(SLICE_BUILD)/final.def IR_LEFS="$(HANDOFF_IR_LEFS)" IR_POWER=$(HANDOFF_WORK)/ir/instances.tsv \
@@ -527,7 +534,7 @@ handoff-cases:
 	  --tech $(TECH_LEF) -o $(HANDOFF_CASES)/opened_twice.lef,2,handoff_lef_opened_twice)
 	@$(call expect_exit,$(PYTHON) scripts/handoff_pin_table.py --lef $(SLICE_BUILD)/views/qlb_slice.lef \
 	  --sources $(SLICE_BUILD)/power_sources.toml --run case -o $(HANDOFF_CASES)/pins.rst,2,handoff_pins_no_band)
-	@$(call expect_exit,( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(SLICE_BUILD) ENGINE_BUILD=$(BUILD)/engine \
+	@$(call expect_exit,( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(SLICE_BUILD) $(CHECK_SETTINGS) \
 	  POWER_ACTIVITY=$(HANDOFF_CASES)/missing.vcd HANDOFF_INSTANCES=$(HANDOFF_CASES)/instances.tsv PLATFORM_DIR=$(PLATFORM),$(HANDOFF_CASES)/instances_missing.log) ),2,handoff_instances_missing_activity)
 	@$(call handoff_cannot_run,instances_missing)
 	@$(call expect_exit,$(PYTHON) scripts/handoff_power.py --power $(HANDOFF_CASES)/stray --estimate $(HANDOFF_WORK)/ir \
@@ -764,3 +771,160 @@ flat-timing-eco1 power-compare-eco1 handoff-eco1 pictures-eco1: %-eco1: $(ECO1)/
 
 signoff-eco1: $(ECO1)/final.odb
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml --out $(ECO1)/signoff_record
+
+# Grade 1500
+# The 1.50 GHz grade is built from release 1.1's sources, the change 1 patches of eco/, and the
+# grade's own patches in grade1500/, applied in that order to a copy in the build folder. Its
+# levels take the release flow's stage scripts with the grade's constraints and settings.
+GRADE := $(BUILD)/grade1500
+GRADE_SOURCE := $(GRADE)/src
+GRADE_COPIED := rtl sim tb tests model designs design.json
+GRADE_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard grade1500/*.patch))
+GRADE_LEVELS := engine_1500 slice_1500
+
+.PHONY: grade-sources
+grade-sources: $(GRADE)/design.json $(GRADE)/qlb_engine.json
+
+$(GRADE)/design.json: FORCE
+	@mkdir -p $(GRADE) && scratch=$$(mktemp -d $(GRADE)/src.new.XXXXXX) && \
+	cp -r $(GRADE_COPIED) $$scratch/ && \
+	for patch in $(GRADE_PATCHES); do \
+	  patch -s -p1 -d $$scratch --no-backup-if-mismatch < $$patch \
+	    || { echo "grade 1500: $$patch does not apply"; rm -rf $$scratch; exit 1; }; \
+	done && \
+	mkdir -p $(GRADE_SOURCE) && rsync -rc --delete $$scratch/ $(GRADE_SOURCE)/ && rm -rf $$scratch
+	@echo "grade 1500: $(words $(GRADE_PATCHES)) patches applied in $(GRADE_SOURCE)"
+	@$(PYTHON) scripts/eco_design.py $(GRADE_SOURCE)/design.json --root $(GRADE_SOURCE) -o $@
+
+$(GRADE)/qlb_engine.json: $(GRADE)/design.json
+	@$(PYTHON) scripts/eco_design.py $(GRADE_SOURCE)/designs/qlb_engine.json --root $(GRADE_SOURCE) -o $@
+
+# Levels of the grade
+TOP_engine_1500 := qlb_engine
+TOP_slice_1500 := qlb_slice
+FLOW_engine_1500 := engine
+FLOW_slice_1500 := slice
+CLOCKS_engine_1500 := $(CLOCKS_engine)
+CLOCKS_slice_1500 := $(CLOCKS_slice)
+FLOW_SDC_engine_1500 := constraints/engine_1500/flow.sdc
+FLOW_SDC_slice_1500 := constraints/slice_1500/flow.sdc
+BLACKBOXES_engine_1500 :=
+BLACKBOXES_slice_1500 := $(BLACKBOXES_slice)
+SCAN_BLOCK_slice_1500 := $(SCAN_BLOCK_slice)
+PARAMETERS_engine_1500 :=
+PARAMETERS_slice_1500 = $(PARAMETERS_slice)
+SYNTH_LIBS_engine_1500 = $(SYNTH_LIBS_engine)
+SYNTH_LIBS_slice_1500 = $(SYNTH_LIBS_slice)
+SYNTH_LEFS_engine_1500 = $(SYNTH_LEFS_engine)
+SYNTH_LEFS_slice_1500 = $(SYNTH_LEFS_slice)
+EQUIVALENCE_LIBS_engine_1500 = $(EQUIVALENCE_LIBS_engine)
+EQUIVALENCE_LIBS_slice_1500 = $(EQUIVALENCE_LIBS_slice)
+# The engine's cones take SLVT where synthesis finds them short, which a lower leakage price allows.
+LEAK_PRICE_engine_1500 ?= 0.01
+LEAK_PRICE_slice_1500 ?= $(LEAK_PRICE_slice)
+DONT_USE_engine_1500 = $(DONT_USE_engine)
+DONT_USE_slice_1500 = $(DONT_USE_slice)
+STAGES_engine_1500 ?= floorplan place cts route eco finish
+STAGES_slice_1500 ?= floorplan place cts route eco finish
+NEEDS_floorplan_slice_1500 = $(BUILD)/engine_1500/views.stamp
+NEEDS_place_slice_1500 = $(BUILD)/engine_1500/scan_chains.txt
+GRADE_SETTINGS_engine_1500 := --sources flow/grade_1500.tcl
+GRADE_SETTINGS_slice_1500 := --sources flow/grade_1500.tcl
+STAGE_SETTINGS_engine_1500 = FLOW_GRADE=1500
+STAGE_SETTINGS_slice_1500 = FLOW_GRADE=1500 ENGINE_VIEWS=$(BUILD)/engine_1500/views ENGINE_GDS=$(BUILD)/engine_1500/final.gds
+
+$(addprefix $(BUILD)/,$(addsuffix /files.f,$(GRADE_LEVELS))): $(BUILD)/%/files.f: $(GRADE)/design.json
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/rtl_closure.py $(GRADE_SOURCE)/rtl/files.f $(TOP_$*) -o $@.relative.$$$$ && \
+	sed 's|^\([^#/]\)|$(GRADE_SOURCE)/\1|' $@.relative.$$$$ > $@.new.$$$$ && rm $@.relative.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
+.PHONY: synth-1500 $(addprefix synth-,$(GRADE_LEVELS))
+synth-1500: $(addprefix synth-,$(GRADE_LEVELS))
+$(addprefix synth-,$(GRADE_LEVELS)): synth-%: $(BUILD)/%/synth.v
+	@$(PYTHON) scripts/cell_mix.py $<
+
+$(foreach level,$(GRADE_LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call layout_stage,$(level),$(stage)))))
+
+$(BUILD)/engine_1500/scan_chains.txt: $(BUILD)/engine_1500/placed.odb ;
+$(BUILD)/engine_1500/views/%: $(BUILD)/engine_1500/views.stamp ;
+
+# Views of the grade's engine, one session a corner
+.PHONY: abstract-engine_1500
+abstract-engine_1500: $(BUILD)/engine_1500/views.stamp
+
+$(BUILD)/engine_1500/abstract.stamp: $(call last_output,engine_1500) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --command 'corners $(VIEW_CORNERS)' $< \
+	  $(call layout_sources,engine_1500,abstract)
+
+$(BUILD)/engine_1500/views.stamp: $(BUILD)/engine_1500/abstract.stamp
+	@$(foreach corner,$(VIEW_CORNERS),echo "layout: qlb_engine_1500 views $(corner)" && \
+	  $(call layout,engine_1500,abstract,$(STAGE_SETTINGS_engine_1500) CORNER=$(corner) ABSTRACT_SOURCE=$(call last_output,engine_1500),abstract_$(corner)) && ) true
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/engine_1500/views
+
+.PHONY: layout-1500 layout-engine_1500 layout-slice_1500
+layout-1500: layout-engine_1500 layout-slice_1500
+layout-engine_1500: $(call last_output,engine_1500) $(BUILD)/engine_1500/views.stamp
+layout-slice_1500: $(call last_output,slice_1500)
+
+$(foreach level,$(GRADE_LEVELS),$(eval $(call equivalence_rules,$(level))))
+.PHONY: equivalence-1500
+equivalence-1500: $(addprefix equivalence-,$(GRADE_LEVELS))
+
+# Bench of the grade, with its patched sources and the grade's clock
+SIGNOFF_CONFIG_engine_1500 := signoff/qlb_engine_1500.toml
+SIGNOFF_CONFIG_slice_1500 := signoff/qlb_slice_1500.toml
+
+.PHONY: bench-1500 $(addprefix bench-,$(GRADE_LEVELS))
+bench-1500: $(addprefix bench-,$(GRADE_LEVELS))
+$(addprefix bench-,$(GRADE_LEVELS)): bench-%: grade-sources
+	@echo "bench: $(TOP_$*), grade 1500"
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_CONFIG_$*) --only $(BENCH_CHECKS_slice) --out $(BUILD)/$*/bench
+# Checks of the grade's databases
+# The own checks, flat timing, power, pictures and the hand-off read the grade's builds, sources
+# and constraints, and every run of the grade's bench takes the grade's clock.
+GRADE_PERIOD_NS := 0.6666
+GRADE_VIEW = SLICE_BUILD=$(BUILD)/slice_1500 SLICE_LEVEL=slice_1500 SLICE_SOURCES=$(GRADE_SOURCE) SLICE_CHAINS_STAGE=place \
+  ENGINE_BUILD=$(BUILD)/engine_1500 CONSTRAINTS_SUFFIX=_1500 BENCH_PERIOD=$(GRADE_PERIOD_NS) \
+  CHECKS_DIR=$(BUILD)/slice_1500/checks POWER_DIR=$(BUILD)/slice_1500/power \
+  HANDOFF=$(BUILD)/handoff_1500 HANDOFF_WORK=$(BUILD)/handoff_1500_work PICTURES=$(BUILD)/pictures_1500
+
+.PHONY: cells-1500 check-floorplan-1500 flow-slack-1500 own-checks-1500 flat-timing-1500 power-compare-1500 handoff-1500 pictures-1500
+cells-1500: $(BUILD)/slice_1500/final.odb $(BUILD)/engine_1500/final.odb
+	$(PYTHON) scripts/cell_mix.py $(BUILD)/slice_1500/final.v --block $(BUILD)/engine_1500/final.v
+	$(PYTHON) scripts/check_slvt_share.py $(BUILD)/slice_1500/final.v $(BUILD)/engine_1500/final.v --limit $(SLVT_LIMIT)
+
+check-floorplan-1500: $(BUILD)/slice_1500/final.odb $(BUILD)/engine_1500/placed.odb
+	@echo "floorplan check: qlb_slice, grade 1500"
+	$(PYTHON) $(CHECK_FLOORPLAN) --level slice --build $(BUILD)/slice_1500 --def $(BUILD)/slice_1500/final.def \
+	  --grade-settings flow/grade_1500.tcl --engine-def $(BUILD)/engine_1500/placed.def \
+	  --engine-lef $(BUILD)/engine_1500/views/qlb_engine.lef
+
+flow-slack-1500: $(BUILD)/slice_1500/final.odb $(BUILD)/engine_1500/final.odb
+	@echo "flow slack: grade 1500"
+	$(PYTHON) scripts/check_flow_slack.py $(BUILD)/engine_1500/reports/final.summary --design qlb_engine_1500
+	$(PYTHON) scripts/check_flow_slack.py $(BUILD)/slice_1500/reports/final.summary --design qlb_slice_1500
+
+own-checks-1500: $(BUILD)/slice_1500/final.odb check-floorplan-1500
+	@$(MAKE) --no-print-directory own-checks $(GRADE_VIEW)
+	@$(MAKE) --no-print-directory supply-pins-1500
+
+flat-timing-1500 power-compare-1500 handoff-1500 pictures-1500: %-1500: $(BUILD)/slice_1500/final.odb $(BUILD)/engine_1500/final.odb
+	@$(MAKE) --no-print-directory $* $(GRADE_VIEW)
+
+# Sign-off of the grade
+.PHONY: signoff-1500 release-1500
+signoff-1500: layout-1500
+	$(MAKE) equivalence-1500 cells-1500
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml --out $(BUILD)/engine_1500/signoff_record
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_1500.toml --out $(BUILD)/slice_1500/signoff_record
+	$(MAKE) own-checks-1500 flow-slack-1500 flat-timing-1500
+	$(MAKE) power-compare-1500
+	$(MAKE) handoff-1500
+
+release-1500:
+	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml --out $(BUILD)/engine_1500/release_record
+	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_1500.toml --out $(BUILD)/slice_1500/release_record
+
+include grade1500/eco_trace.mk
+include grade1500/supply_pins.mk

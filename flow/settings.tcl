@@ -138,3 +138,12 @@ set engine_view_dir [file normalize [env_or_default ENGINE_VIEWS $project_dir/bu
 # The reserved byte of the migration word has no load, so the timer lists these ports as path ends without a constraint.
 set unread_inputs_engine {}
 set unread_inputs_slice {mig_data[288] mig_data[289] mig_data[290] mig_data[291] mig_data[292] mig_data[293] mig_data[294] mig_data[295]}
+
+# Threshold voltage by slack, off unless a grade names it
+set slvt_by_slack {}
+
+# Settings of a speed grade
+set flow_grade [env_or_default FLOW_GRADE ""]
+if {$flow_grade ne ""} {
+  source $flow_dir/grade_$flow_grade.tcl
+}

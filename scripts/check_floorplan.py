@@ -566,6 +566,7 @@ def main():
     parser.add_argument("--engine-def", type=Path, help="placed engine, for its chain lengths (default: BUILD/../engine/placed.def)")
     parser.add_argument("--engine-lef", type=Path, help="engine abstract (default: BUILD/../engine/views/qlb_engine.lef)")
     parser.add_argument("--settings", type=Path, default=PROJECT / "flow" / "settings.tcl")
+    parser.add_argument("--grade-settings", type=Path, help="a grade's settings file, read over the flow's")
     parser.add_argument("--platform", type=Path, default=PLATFORM)
     args = parser.parse_args()
 
@@ -578,13 +579,15 @@ def main():
     if args.level == "slice":
         lefs.append(args.engine_lef or args.build.parent / "engine" / "views" / "qlb_engine.lef")
         engine_def_file = args.engine_def or args.build.parent / "engine" / "placed.def"
-    for path in [def_file, limits_file, args.settings, *lefs] + ([engine_def_file] if args.level == "slice" else []):
+    for path in [def_file, limits_file, args.settings, *([args.grade_settings] if args.grade_settings else []), *lefs] + ([engine_def_file] if args.level == "slice" else []):
         if not Path(path).exists():
             print(f"FAIL inputs: {path} is missing")
             return 1
 
     print(f"check_floorplan: {design_name} from {def_file}", flush=True)
     settings = read_settings(args.settings)
+    if args.grade_settings:
+        settings.update(read_settings(args.grade_settings))
     limits = read_limits(limits_file)
     masters = read_lef(lefs)
     design = Def(def_file)

@@ -46,7 +46,7 @@ def main():
             bench[key] = [relocate(path, args.root) for path in bench[key]]
 
     # Check that every moved path exists
-    missing = [path for key in MOVED for path in ([design[key]] if isinstance(design.get(key), str) else design.get(key, []))
+    missing = [path for key in MOVED for path in ([design[key]] if isinstance(design.get(key), str) else design.get(key) or [])
                if not os.path.exists(path)]
     missing += [path for key in MOVED_BENCH for path in bench.get(key, []) if not os.path.exists(path)]
     if missing:

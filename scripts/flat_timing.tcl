@@ -4,6 +4,7 @@
 set design qlb_slice
 set level_name slice
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set constraints_dir [file normalize [env_or_default CONSTRAINTS_DIR $project_dir/constraints/slice]]
 set engine_build [file normalize [env_or_default ENGINE_BUILD $project_dir/build/engine]]
 set mode [env_or_default FLAT_MODE func]
 set limit_ps [env_or_default FLAT_LIMIT_PS 10]
@@ -19,7 +20,7 @@ link_design $design
 
 # Read the mode's constraints with the built tree
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/slice/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 
 # Read the parasitics of the top and of every engine copy
 read_spef $build_dir/final.spef

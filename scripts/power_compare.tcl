@@ -7,6 +7,7 @@ if {![info exists ::env(CORNER)] || $::env(CORNER) eq ""} {
 set design qlb_slice
 set level_name slice
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set constraints_dir [file normalize [env_or_default CONSTRAINTS_DIR $project_dir/constraints/slice]]
 set engine_build [file normalize [env_or_default ENGINE_BUILD $project_dir/build/engine]]
 set case_name [env_or_default POWER_CASE workload]
 set mode [env_or_default POWER_MODE func]
@@ -26,7 +27,7 @@ if {$activity_file eq "" || ![file readable $activity_file]} {
   cannot_run "no activity file '$activity_file'"
 }
 foreach file [list $build_dir/final.v $build_dir/final.spef $engine_build/final.v $engine_build/final.spef \
-                $project_dir/constraints/slice/$mode.sdc] {
+                $constraints_dir/$mode.sdc] {
   if {![file readable $file]} {
     cannot_run "cannot read $file"
   }
@@ -42,7 +43,7 @@ link_design $design
 
 # Read the mode's constraints with the built tree
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/slice/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 
 # Read the parasitics of the top and of every engine copy
 read_spef $build_dir/final.spef

@@ -4,6 +4,7 @@
 set design qlb_slice
 set level_name slice
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set constraints_dir [file normalize [env_or_default CONSTRAINTS_DIR $project_dir/constraints/slice]]
 set mode [env_or_default SELECT_MODE tap]
 set check [expr {$corner eq "FF" ? "min" : "max"}]
 puts "select paths: corner $corner, mode $mode, [expr {$check eq "max" ? "setup" : "hold"}]"
@@ -15,7 +16,7 @@ foreach lib [concat $cell_libs [list $sram_lib $engine_view_dir/${engine_master}
 read_verilog $build_dir/final.v
 link_design $design
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/slice/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 read_spef $build_dir/final.spef
 
 # Find each wrapper's select register and its memory

@@ -46,6 +46,9 @@ def tcl_sources(path, found):
             target = target[len("$project_dir/"):]
         else:
             target = os.path.normpath(os.path.join(os.path.dirname(path), *match.group(2).split()))
+        # A path chosen by a setting (a grade's settings file) is named by the make rule instead
+        if "$" in target:
+            continue
         if not os.path.exists(target):
             sys.exit(f"stamp: {path} sources {target}, which is missing")
         tcl_sources(target, found)

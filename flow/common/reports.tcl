@@ -1,5 +1,7 @@
 # Stage reports
 
+source [file join [file dirname [info script]] vt_by_slack.tcl]
+
 # Write timing, area and design-rule reports of one stage
 proc write_stage_reports {stage} {
   set prefix $::report_dir/$stage
@@ -25,4 +27,7 @@ proc write_stage_reports {stage} {
   report_wns > $prefix.wns
 
   puts [format "%s: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $wns $tns $whs]
+  if {[llength $::slvt_by_slack]} {
+    report_vt_share $stage
+  }
 }

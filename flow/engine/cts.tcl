@@ -30,6 +30,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# Assign SLVT by slack, where the settings ask for it
+vt_step engine
+
 # Repair setup at SS and hold at FF
 # The hold margin covers the 4 to 6 ps that hold inside the engine loses when the slice is timed flat.
 set hold_margin 15

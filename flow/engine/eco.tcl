@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source $flow_dir/common/cts_common.tcl
 source $flow_dir/common/route_common.tcl
 source $flow_dir/common/eco_common.tcl
+source $flow_dir/common/vt_by_slack.tcl
 
 # Keep signals off M6 and M7, as the route stage does
 set_routing_layers -signal $engine_signal_layers -clock $clock_layers_engine
@@ -41,6 +42,9 @@ write_mode_figures $report_dir/eco_before.modes $before
 set hold_margin 10
 set places [instance_places]
 global_route -start_incremental
+# Assign SLVT by slack, where the settings ask for it
+vt_step engine 0
+
 if {[setup_fails $before]} {
   repair_timing -setup -setup_margin 0
 }

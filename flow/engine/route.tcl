@@ -28,6 +28,9 @@ write_stage_reports global_route
 # Repair on global routes, then update the touched routes
 set hold_margin 15
 global_route -start_incremental
+# Assign SLVT by slack, where the settings ask for it
+vt_step engine
+
 repair_design
 repair_timing -setup_margin 10 -hold_margin $hold_margin
 detailed_placement

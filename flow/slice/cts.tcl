@@ -146,6 +146,9 @@ report_clock_skew
 set clock_report_file $report_dir/cts_tree.clock
 source $project_dir/scripts/clock_report.tcl
 
+# Assign SLVT by slack, where the settings ask for it
+vt_step slice
+
 # Repair setup at SS and hold at FF in one call
 # The SRAM pins ask for 50 ps of hold, so the pin channels take most of the hold buffers.
 set setup_margin 15

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source $flow_dir/common/cts_common.tcl
 source $flow_dir/common/route_common.tcl
 source $flow_dir/common/eco_common.tcl
+source $flow_dir/common/vt_by_slack.tcl
 
 # Route on the route stage's layers
 set_routing_layers -signal $slice_signal_layers -clock $clock_layers_slice
@@ -44,6 +45,9 @@ write_mode_figures $report_dir/eco_before.modes $before
 set hold_margin 10
 set places [instance_places]
 global_route -start_incremental
+# Assign SLVT by slack, where the settings ask for it
+vt_step slice 0
+
 if {[setup_fails $before]} {
   repair_timing -setup -setup_margin 0
 }

@@ -26,6 +26,9 @@ detailed_placement
 # Repair setup against ideal clocks
 estimate_parasitics -placement
 repair_timing -setup
+
+# Assign SLVT by slack, where the settings ask for it
+vt_step slice
 detailed_placement
 improve_placement
 check_placement -verbose

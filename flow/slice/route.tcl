@@ -109,6 +109,9 @@ source $project_dir/scripts/clock_report.tcl
 set setup_margin 10
 set hold_margin 15
 global_route -start_incremental
+# Assign SLVT by slack, where the settings ask for it
+vt_step slice
+
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

@@ -4,12 +4,23 @@
 
 module qlb_reset_x_tb;
 
-  localparam realtime CLK_PERIOD   = 740.7ps;
+  localparam realtime DEFAULT_PERIOD = 740.7ps;
   localparam realtime TCK_PERIOD   = 20ns;
   localparam int      RESET_CYCLES = 8;
   localparam int      TRST_CYCLES  = 4;
   localparam int      WATCH_CYCLES = 1200;
   localparam int      REPORT_LIMIT = 10;
+
+  // Take the clock period from +period_ns, as the slice testbench does
+  function automatic realtime clock_period();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      return period_ns * 1ns;
+    end
+    return DEFAULT_PERIOD;
+  endfunction
+
+  realtime CLK_PERIOD = clock_period();
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
