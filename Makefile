@@ -928,3 +928,4 @@ release-1500:
 
 include grade1500/eco_trace.mk
 include grade1500/supply_pins.mk
+include grade1500/what_if.mk
