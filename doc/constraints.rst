@@ -196,3 +196,95 @@ Early sign-off holds each level's mode files to the specification on the placed 
     signoff run signoff/qlb_slice.toml --early build/slice/placed.def --out build/slice/early
 
 Early sign-off passes the lock, placement, sdc, constrained and exceptions checks on both placed designs in every mode, with 1,700 timed endpoints and 2 exceptions in the engine and 92,119 endpoints and 19 exceptions in the slice, each exception matching paths. The first crossings check failed the entry of ``rst_n``, because synthesis had merged the reset bypass multiplexers of ``qlb_reset_sync`` into one cell with a consensus term, in which ``rst_n`` still reached ``core_rst_n`` when ``test_mode`` was 0. The check follows the structure, so it found the raw reset at every register. The bypass is now built from kit cells (an inverter and two AO22 gates), so that ``test_mode`` at 0 blocks ``rst_n`` at a gate input, and the whole sign-off of commit 9098871 passes crossings, slack, clocks, sdc, constrained and exceptions in all five modes.
+
+Grade 1500
+----------
+
+The 1.50 GHz grade, ``qlb_engine_1500`` and ``qlb_slice_1500``, is constrained in ``constraints/engine_1500`` and ``constraints/slice_1500``. Each file there is a copy of its release twin in which only the ``clk`` period and the figures derived from it change:
+
+* ``clk_period`` in the mode files (``func``, ``capture``, ``mbist``, ``tap`` and the slice's ``flow.sdc``) and the engine flow file's ``create_clock``: 666.6 ps for 740.7 ps,
+* the engine flow file's scan budget, 20% of the period: 133.3 ps for 148 ps (the mode files compute it),
+* both crossing bounds in ``crossings.sdc``: 666.6 ps,
+* the period named in each ``clocks.sdc`` comment.
+
+Scan shift stays at 10 ns and ``tck`` at 20 ns. The uncertainties, derates, drivers, loads and every port budget are the release's. ``make grade-constraints`` holds the two folders to this rule. It compares each grade file with its twin line by line and fails on any other difference, on a number still at the release period, and on a file missing from either side. It finds 13 changed lines in 16 files and passes. ``make grade-constraints-cases`` keeps its failure cases (a changed engine input budget, a file that the release lacks, a missing folder).
+
+Slice budgets at 666.6 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input
+     - Output
+     - Left inside
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - 300 ps
+     - 300 ps
+     - 344.6 ps
+   * - ``dec_ready``, ``dec_valid``, ``dec_data``
+     - 330 ps
+     - 330 ps
+     - 314.6 ps
+   * - ``mig_valid``, ``mig_data``, ``mig_ready``
+     - 400 ps
+     - 400 ps
+     - 244.6 ps
+   * - ``scan_in``, ``scan_out``
+     - 133.3 ps (20%)
+     - 133.3 ps (20%)
+     - 511.3 ps at speed, 7.98 ns in shift
+
+The TAP budgets follow ``tck`` and are unchanged. Each budget loses the whole 74.1 ps of the shorter cycle inside the slice, because the budgets are the specification's figures for the logic outside.
+
+Exceptions at 666.6 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every exception of the release is kept with its reason. Each reason was read again against the new period. The worst slacks are from the what-if timing of release 1.1's routed databases under these files at SS (run record "Release 1.1 at the 1.50 GHz period").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Bound at 666.6 ps
+     - Worst slack
+     - Reason at the new period
+   * - ``set_max_delay`` of one ``clk`` period from ``rst_n``, hold cut
+     - 666.6 ps (10 ns in shift)
+     - +596.7 ps in ``func``, +254.7 ps in ``capture``
+     - holds: the bound follows ``clk_period``, and the reset bypass still reaches every register within one cycle in capture
+   * - ``set_max_delay`` 10 ns from ``trst_n``, hold cut
+     - 10 ns
+     - +10,095.7 ps
+     - holds: it depends on ``tck`` and IEEE 1149.1 alone
+   * - ``set_max_delay -ignore_clock_latency`` from ``tck`` to ``clk``, hold cut
+     - 666.6 ps
+     - +488.6 ps
+     - holds: the first stage of the run bit's synchronizer keeps a whole ``clk`` cycle to resolve
+   * - ``set_max_delay -ignore_clock_latency`` from ``clk`` to ``tck``, hold cut
+     - 666.6 ps
+     - +222.2 ps
+     - holds: the status words stop changing 256 ``clk`` cycles (170.7 ns) before done rises, still far longer than done's two-flop synchronizer on ``tck`` (40 ns), and one cycle bounds both
+   * - ``set_max_delay`` 10 ns from ``scan_en`` and ``test_mode``, hold cut (flow files)
+     - 10 ns
+     - not timed in sign-off modes
+     - holds: the shift period is unchanged
+   * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and the select registers
+     - per mode
+     -
+     - holds: the modes are the release's
+
+The BIST select paths that ``tap`` and ``capture`` time are not an exception. They miss the new period by up to 31.9 ps in release 1.1's layout, which the run record explains. The only comments that name a period figure are the two in ``clocks.sdc`` ("666.6 ps, or 10 ns in scan shift"), which are correct, so no comment was changed.
+
+Engine budgets at 666.6 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine keeps the release's split: 350 ps of input budget and 500 ps of output budget, each counted from the mean clock arrival at the engine's registers. The shorter cycle leaves the engine 294.6 ps after an input and 144.6 ps before an output, each less the 22 ps setup uncertainty (368.7 ps and 218.7 ps in the release, counted the same way). For release 1.1's engine, timed at the new period, these budgets no longer add up:
+
+* Inputs. The released engine timed alone at 666.6 ps needs 324.2 ps from ``start`` to the key register's enable (29.6 ps short) and misses from ``start`` to ``state`` by 12.2 ps. No path from ``ct_in``, ``key_in`` or ``rst_n`` fails. In release 1.1's layout timed flat, the slice delivers ``start`` 281.4 ps after the engine's mean clock arrival, and ``ct_in`` up to 434.3 ps, ``key_in`` 387.9 ps and ``rst_n`` 357.7 ps, and every path through the engine's inputs passes (worst +28.0 ps). The real split therefore still fits, but not the written one. A ``start`` budget of 300 ps would leave the engine 344.6 ps and cover the slice's 281.4 ps, while ``ct_in`` and ``key_in`` could take more than 350 ps.
+* Outputs. The engine alone needs 164.4 ps from its mean clock arrival to ``sid_out`` (19.8 ps short) and 153.5 ps to ``done`` (8.9 ps short): the register's clock to output and its BUFx2 output buffer. Flat, the slice takes up to 493.4 ps after ``done``, into the server-table address register and the macros' pins, and the worst of these paths misses by 14.2 ps. After ``sid_out`` it takes 449.8 ps, and those paths pass (+16.4 ps). No split of these delays fits ``done`` into 666.6 ps, so the engine's output or the slice's server-address stage must get faster.
+
+The shares are measured by ``make what-if-1500`` (``boundary_func_SS.tsv``, the 150 worst paths through each port group of all six engines). A change of the engine's budgets is a difference from the release's files beyond the period, so ``make grade-constraints`` will report it until the check is given the new figures.
+
+The grade's own engine, synthesized and laid out at 666.6 ps with SLVT where its paths need it, closes inside these budgets: the first sign-off run of ``qlb_engine_1500`` reads setup +27.0 ps at SS, the ports included. The budgets therefore stay as released, and the flat timing of the grade's slice judges the paths across the engine's edge.

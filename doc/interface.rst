@@ -5,7 +5,7 @@ The slice takes one parsed packet header at a time from the parser and returns o
 
 This document specifies everything that you can see at the ports and registers of `qlb_slice`. It is written so that a testbench can be built from it alone. The internal pipeline is described in the design plan.
 
-This is revision 1.1. It differs from revision 1.0 in two places only: a HOST decision carries the reason of the failed server-ID check in its backend field, and the IDCODE version field is 1. Section Revisions lists both with their 1.0 behaviour.
+This is revision 1.2. The slice comes in two speed grades, 1.35 GHz and 1.50 GHz, with the function of revision 1.1 cycle for cycle, the same ports and the same budgets in picoseconds. The grades differ only in the clock period and in the IDCODE version field, which is 1 for the 1.35 GHz grade and 2 for the 1.50 GHz grade. Revision 1.1 differs from revision 1.0 in two places: a HOST decision carries the reason of the failed server-ID check in its backend field, and the IDCODE version field is 1. Section Revisions lists each change with the behaviour before it.
 
 Ports
 -----
@@ -22,7 +22,7 @@ All signals except the TAP's are synchronous to the rising edge of ``clk``. Acti
    * - ``clk``
      - in
      - 1
-     - Slice clock, 740.7 ps (1.35 GHz); 10 ns during scan shift
+     - Slice clock, 740.7 ps (1.35 GHz grade) or 666.6 ps (1.50 GHz grade); 10 ns during scan shift
    * - ``rst_n``
      - in
      - 1
@@ -390,7 +390,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The inst
      - Length
    * - 4'b0001
      - IDCODE
-     - Device identification, 32'h1001_0001 (revision 1.0: 32'h0001_0001)
+     - Device identification, 32'h1001_0001 in the 1.35 GHz grade and 32'h2001_0001 in the 1.50 GHz grade (revision 1.0: 32'h0001_0001)
      - 32
    * - 4'b1000
      - BIST_CTRL
@@ -409,7 +409,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The inst
      - Bypass, captures 0
      - 1
 
-IDCODE is selected in Test-Logic-Reset. The IDCODE's version field (bits 31:28) is 4'h1 for revision 1.1 and was 4'h0 for revision 1.0, so a tester can tell the two apart before it picks the scan chain definition. The manufacturer field (bits 11:1) is 0 and is set at chip integration.
+IDCODE is selected in Test-Logic-Reset. The IDCODE's version field (bits 31:28) is 4'h2 for the 1.50 GHz grade, 4'h1 for the 1.35 GHz grade and revision 1.1, and was 4'h0 for revision 1.0. Each of these has its own scan chain definition, so a tester reads the version before it picks the definition. The manufacturer field (bits 11:1) is 0 and is set at chip integration.
 
 BIST_CTRL captures the current run bit and loads it in Update-DR.
 
@@ -462,7 +462,7 @@ With ``test_mode`` at 1 the reset synchronizer is bypassed, so ``rst_n`` resets 
 Port timing
 -----------
 
-Budgets are the part of the cycle that the outside world uses, counted from the mean clock arrival at the slice's registers. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 4 fF.
+Budgets are the part of the cycle that the outside world uses, counted from the mean clock arrival at the slice's registers. They are the same in picoseconds in both grades, so the 1.50 GHz grade leaves 74 ps less of each port's cycle inside the slice. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -506,3 +506,5 @@ Revisions
      - First release.
    * - 1.1
      - The backend of a HOST decision carries the reason of the failed server-ID check in bits 1:0 (section Decision). In 1.0 it is 0. The IDCODE is 32'h1001_0001, with version 4'h1 (section Test access port). In 1.0 it is 32'h0001_0001. Ports, path codes, the lookup rate, the latency, ordering, configuration, migrations, BIST and scan access are as in 1.0.
+   * - 1.2
+     - A second speed grade runs ``clk`` at 666.6 ps (1.50 GHz). Its IDCODE is 32'h2001_0001, with version 4'h2, because its scan chains differ. Every port, register, budget and cycle count is that of revision 1.1, which the 1.35 GHz grade keeps unchanged, IDCODE included.
