@@ -359,3 +359,185 @@ Not covered
 * Rotation codes and tags are random but not exhaustive. Every kind and every path code is reached.
 * For revision 1.1, the bench was run on the patched RTL only. Gate-level simulation of the ECO netlist belongs to the ECO's full sign-off and is not part of the runs above.
 * After ``rst_n`` the Toeplitz key is 0 and every tuple hashes to set 0 with fingerprint 0, while a HASH_KEY clears the cache itself. The reset sweep of the affinity memories is therefore seen only in row 0 of memories 8, 12, 16 and 20. The BIST sweep is checked in all 24 memories.
+
+The 1.50 GHz grade
+------------------
+
+The 1.50 GHz grade keeps the function of revision 1.1 cycle for cycle. Only the IDCODE differs, and it reads 32'h2001_0001 because the grade's scan chains are not those of the 1.35 GHz grade (Interface specification, Test access port). The grade's sources are release 1.1's sources with the patches of Change 1 and then the grade's own patches in ``grade1500/`` applied in the order of their names. ``make grade-sources`` applies them to a copy in ``build/grade1500/src`` and writes the copy's two design descriptions, ``build/grade1500/design.json`` for the slice and ``build/grade1500/qlb_engine.json`` for the engine.
+
+Three of the grade's patches concern verification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``01_idcode_rtl.patch``
+     - ``IDCODE_VALUE`` of the TAP instance in ``qlb_slice`` set to 32'h2001_0001
+   * - ``02_idcode_bench.patch``
+     - ``IDCODE_VALUE`` of the bench set to 32'h2001_0001, the only line of the bench that changes
+   * - ``03_design_clock_constraints.patch``
+     - ``period_ns`` and ``target_ns`` of ``clk`` set to 0.6666 in both design descriptions, which also name the grade's flow constraints
+
+The patches that close the grade's timing follow from ``10_`` on. They change the RTL's structure but not its behaviour at the ports, which the lock-step simulation below checks.
+
+Bench of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade is verified by the bench of revision 1.1 with the IDCODE line changed, on the twelve runs of revision 1.1 with unchanged plusargs. Sign-off passes ``+period_ns=0.6666`` from the description to every run. At the bench's resolution of 1 ps each half period is 0.333 ns, so the runs apply a period of 0.666 ns, as sign-off reports. Run the bench checks of both levels with::
+
+   make bench-slice_1500
+   make bench-engine_1500
+
+Each target rebuilds the source copy and runs the lock, design, bench, coverage and mutant checks of ``signoff/qlb_slice_1500.toml`` or ``signoff/qlb_engine_1500.toml``. The table below gives three runs. The slice was run on the copy with the five patches of Change 1 and the grade's patches 01 to 03, and again after the timing patches 10 and 11 had been added. The engine was run on the first copy only, since patches 10 and 11 leave its files unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice, patches 01 to 03
+     - Slice, patches 01 to 03, 10 and 11
+     - Engine
+   * - Bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+     - 6 of 6 runs pass
+   * - Lines covered
+     - 99.35% (1,372 of 1,381)
+     - 99.36% (1,387 of 1,396)
+     - 100% (594 of 594)
+   * - Branches covered
+     - 99.66% (882 of 885)
+     - 99.66% (883 of 886)
+     - 100% (543 of 543)
+   * - Mutants caught, all modules
+     - 28 of 30
+     - 29 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 16 of 20
+     - 16 of 20
+     - 20 of 20
+   * - Survivors
+     - 27, 29, 90, 99, 101, 102
+     - 28, 90, 99, 102, 103
+     - 4, 29
+   * - Run time and memory
+     - 16 min, 4.1 GB
+     - 15 min, 4.1 GB
+     - 3 min, 0.8 GB
+
+In the first slice run and in the engine run the survivors are those of release 1.1, which the proofs of section Surviving mutants answer. After patches 10 and 11 the draw numbers the mutants differently. Its survivors are the TAP's BYPASS load (28), the memory wrapper's read flag (90) and read data enable (99, 102), and the reset term of ``key_load`` (103), the same changes as release 1.1's 27, 90, 99, 101 and 102. This draw placed no mutant on the decision queue's count, and the four mutants that it placed in the restructured decision unit were caught. The proofs of ``tests/mutants/`` were written against release 1.1's decision unit and memory wrapper, which these patches change, and were not run on the grade's copy.
+
+With the RTL of revision 1.1 under the grade's bench, the ``affinity_cases`` run with ``host_reasons`` fails on both of its IDCODE reads::
+
+   ERROR at cycle 11281: IDCODE 10010001 after the TMS reset, expected 20010001
+   ERROR at cycle 12693: IDCODE 10010001 with IDCODE loaded, expected 20010001
+
+Lock-step simulation
+~~~~~~~~~~~~~~~~~~~~
+
+The bench checks the ports against the reference model, and the lock-step simulation checks that the grade's RTL is also cycle-exact to release 1.1 at every output. The reference is release 1.1's RTL with only ``01_idcode_rtl.patch`` added, so that both read the same IDCODE. The design is the grade's RTL with all of its patches. Both run in one simulation under the grade's bench. ``scripts/lockstep.py`` copies each tree with every module and package renamed (``ref_`` and ``dut_``) and writes a wrapper module named ``qlb_slice`` with the slice's ports and parameter. The wrapper instantiates both copies (``u_reference`` and ``u_design``), drives the bench from the design's outputs, and compares all six outputs (``desc_ready``, ``dec_valid``, ``dec_data``, ``mig_ready``, ``tdo`` and ``scan_out``) with the reference's at both edges of ``clk`` and ``tck``. Each compared value is the one that the output held just before the edge, which is what a register at that edge would capture. Values are compared in four states, so an unknown value on one side only is a mismatch.
+
+The memory model and the kit cells keep their names and are shared by both copies. The SRAM fault plusargs still apply, because they match instance paths and both copies keep their instance names below the wrapper. A fault is therefore armed in the same memories of both copies. The bench reaches into nothing by hierarchical names, and the generator stops if it ever does, or if a module name is used as anything but a module or package.
+
+Run the lock-step with::
+
+   make lockstep-1500
+
+The target rebuilds both source copies, writes the pair in ``build/grade1500/lockstep/pair`` and makes the twelve runs of ``build/grade1500/design.json`` at that description's ``clk`` period. It prints one line per run and a summary. A run passes when the simulator exits with 0, the bench prints ``BENCH PASS``, the lock-step summary reports no mismatch and at least one sample, and, for a run with an SRAM fault, the same number of faults is armed in each copy. Every mismatch fails the run and is printed with its time, the port and both values::
+
+   lockstep: mismatch at 185.148 ns on dec_valid: design 0, reference 1
+
+The first 20 mismatches of a run are printed, and after them the first mismatch between known values on each port. A run that times out (``LOCKSTEP_SECONDS``, one hour by default) or leaves no summary fails.
+
+The table below gives the run of ``make lockstep-1500`` on the grade's copy with the five patches of Change 1 and the grade's patches 01 to 03, 10, 11 and 20 to 24, which change the decision unit, the memory wrapper, the affinity unit and the migration intake. Every run passed with no mismatch, and the twelve runs took 14 s in all with at most 0.5 GB. Earlier runs with only patches 10 and 11 gave the same counts. A sample is one edge of ``clk`` or ``tck``. The last column counts the samples at which at least one output of the design had changed since the previous sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk`` cycles
+     - ``tck`` cycles
+     - Samples
+     - With an output change
+   * - ``workload``
+     - 9,241
+     - 308
+     - 19,094
+     - 7,012
+   * - ``rotation`` then ``reason_rotation``
+     - 8,191
+     - 273
+     - 16,924
+     - 2,935
+   * - ``ordering``
+     - 9,277
+     - 309
+     - 19,168
+     - 5,816
+   * - ``backpressure``, seed 2
+     - 7,788
+     - 259
+     - 16,091
+     - 3,722
+   * - ``drain``
+     - 29,806
+     - 992
+     - 61,589
+     - 1,697
+   * - ``epoch``
+     - 66,978
+     - 2,230
+     - 138,401
+     - 110
+   * - ``reset`` then ``reason_resets``
+     - 53,229
+     - 1,772
+     - 109,990
+     - 6,188
+   * - ``tap_reset`` then ``reason_bist``
+     - 48,297
+     - 1,608
+     - 99,799
+     - 7,541
+   * - ``bist``, fault in memory 13
+     - 107,153
+     - 3,568
+     - 221,419
+     - 2,650
+   * - ``affinity_cases`` then ``host_reasons``
+     - 12,696
+     - 423
+     - 26,233
+     - 720
+   * - ``bist_fault``, fault in memories 2 and 20 to 23
+     - 20,172
+     - 672
+     - 41,681
+     - 600
+   * - ``bist_fault``, fault in all 24 memories
+     - 20,172
+     - 672
+     - 41,681
+     - 736
+   * - Total
+     - 393,000
+     - 13,086
+     - 812,070
+     - 39,727
+
+Nine runs take as many ``clk`` cycles as in the sign-off bench check. The other three differ (``backpressure`` 7,788 against 7,653, ``drain`` 29,806 against 29,529, ``rotation`` with ``reason_rotation`` 8,191 against 8,192). The reference alone under the same bench gives the lock-step's counts in this simulator, so the difference comes from the two simulators and not from the grade's RTL.
+
+``make lockstep-1500-case`` checks that the comparison fails on a real difference. It plants a register stage on ``dec_valid`` in the design's copy of ``qlb_slice`` and makes the ``workload`` run, which must fail with a mismatch on ``dec_valid`` between known values and a non-zero exit. The target fails if the run passes. Its run gave::
+
+   FAIL as expected      1.1 s  +test=workload +period_ns=0.6666  (dec_valid at 185.148 ns: design 0, reference 1)
+
+Single runs made by hand showed the same for a register stage on ``desc_ready``, ``mig_ready``, ``dec_data`` and, clocked by ``tck``, on ``tdo`` (``tap_reset`` with ``reason_bist``). A reference with release 1.1's own IDCODE fails ``affinity_cases`` with ``host_reasons`` on ``tdo``, in the IDCODE reads.
+
+The lock-step simulation leaves these untested:
+
+* Scan shift and capture, because the bench holds ``scan_en`` at 0. ``scan_out`` is compared but is tied to 0 in the RTL.
+* Differences that last less than the time between two clock edges, since outputs are compared only at the edges.
+* Unknown values that are equal on both sides, which count as a match.
+* Stimulus other than the bench's, since each run keeps its single seed.
