@@ -561,13 +561,17 @@ layout: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(
 # Continuous integration
 # Every step runs even after one fails, so that a run reports all that fails. The benches and
 # mutant proofs of both source trees run beside the layout, and once the ECO's database is
-# written its checks run in two groups side by side. Each step keeps its own log.
+# written its checks run in two groups side by side. The 1.50 GHz grade is a group of its own
+# beside them, with its bench and lock-step simulation first and then its layout and
+# equivalence. Each step keeps its own log.
 CI_BENCH := bench mutant-proofs
 CI_BENCH_ECO1 := bench-eco1 mutant-proofs-eco1
 CI_LAYOUT := synth layout eco1
 CI_CHECKS := flow-slack early check-floorplan cells equivalence
 CI_CHECKS_ECO1 := equivalence-eco1 own-checks own-checks-cases
-CI_STEPS := $(CI_BENCH) $(CI_BENCH_ECO1) $(CI_LAYOUT) $(CI_CHECKS) $(CI_CHECKS_ECO1)
+CI_GRADE := grade-constraints grade-constraints-cases what-if-1500-cases supply-pins-cases lockstep-1500-case \
+  bench-1500 lockstep-1500 synth-1500 layout-1500 equivalence-1500
+CI_STEPS := $(CI_BENCH) $(CI_BENCH_ECO1) $(CI_LAYOUT) $(CI_CHECKS) $(CI_CHECKS_ECO1) $(CI_GRADE)
 CI_DIR := $(BUILD)/ci
 
 ci_group = for step in $(1); do \
@@ -581,6 +585,7 @@ ci:
 	@start=$$(date +%s); \
 	{ $(call ci_group,$(CI_BENCH)); } & \
 	{ $(call ci_group,$(CI_BENCH_ECO1)); } & \
+	{ $(call ci_group,$(CI_GRADE)); } & \
 	{ $(call ci_group,$(CI_LAYOUT)); \
 	  { $(call ci_group,$(CI_CHECKS)); } & { $(call ci_group,$(CI_CHECKS_ECO1)); } & wait; } & \
 	wait
@@ -927,5 +932,6 @@ release-1500:
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_1500.toml --out $(BUILD)/slice_1500/release_record
 
 include grade1500/eco_trace.mk
+include grade1500/lockstep.mk
 include grade1500/supply_pins.mk
 include grade1500/what_if.mk
