@@ -106,6 +106,8 @@ POWER_SLICE ?= $(SLICE_BUILD)
 POWER_ENGINE ?= $(ENGINE_BUILD)
 POWER_RECORD ?= $(SLICE_BUILD)/signoff_record
 POWER_CYCLES ?= 2000
+# Power of an active memory beyond its Liberty, as the sign-off limits give it
+POWER_MEMORY_MW ?= 1.5
 POWER_CASES := workload bist
 POWER_MODE_workload := func
 POWER_MODE_bist := mbist
@@ -168,7 +170,8 @@ power-compare: $(POWER_SLICE)/final.v $(POWER_SLICE)/final.spef $(POWER_ENGINE)/
 	  echo "power: $(case) power" && ( $(call power_case,$(case)) ) && ) true
 	@$(PYTHON) tests/power/power_summary.py \
 	  $(foreach case,$(POWER_CASES),--case $(case) $(POWER_DIR)/$(case)_simulation.log $(POWER_DIR)/$(case)_power.log $(POWER_DIR)/$(case)_times.txt) \
-	  --record $(POWER_RECORD) -o $(POWER_DIR)/summary.txt
+	  --record $(POWER_RECORD) --memory-extra-mw $(POWER_MEMORY_MW) $(if $(BENCH_PERIOD),--period-ns $(BENCH_PERIOD)) \
+	  -o $(POWER_DIR)/summary.txt
 
 # Failure cases of the power measurement
 # The workload's window checked as a BIST window must fail in the RTL. An activity file that is
