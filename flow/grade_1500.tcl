@@ -17,6 +17,10 @@ set slvt_by_slack {margin 10 spare 60 cap_engine 50 cap_slice 6}
 set slice_m6_pitch 5.0
 set slice_m8_width 1.48
 
+# Pins
+# Every signal pin stands where release 1.1 has it (table generated from its final layout).
+set pin_table $project_dir/grade1500/pins_release_1_1.txt
+
 # Engines in the slice
 # The channel between the two engine rows carries the lower row's server IDs north and the
 # upper row's scan pins. It is widened by eight rows, which the space under the memory array allows.

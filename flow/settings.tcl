@@ -139,6 +139,9 @@ set engine_view_dir [file normalize [env_or_default ENGINE_VIEWS $project_dir/bu
 set unread_inputs_engine {}
 set unread_inputs_slice {mig_data[288] mig_data[289] mig_data[290] mig_data[291] mig_data[292] mig_data[293] mig_data[294] mig_data[295]}
 
+# Pin table of a released outline, unused unless a grade names it
+set pin_table ""
+
 # Threshold voltage by slack, off unless a grade names it
 set slvt_by_slack {}
 

@@ -1,5 +1,45 @@
 # Slice pins
 
+# Take every signal pin from a table, where the settings name one
+# A grade that keeps a released outline places each pin exactly where the release has it.
+if {$pin_table ne ""} {
+  # The shapes are drawn as the table gives them, since the pin placer rounds an odd width.
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set table [open $pin_table r]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer left bottom right top
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name of $pin_table is not a port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  close $table
+  set signal_ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$placed != $signal_ports} {
+    error "pins: $placed pins in $pin_table, but the design has $signal_ports signal ports"
+  }
+  puts "pins: $placed pins placed from $pin_table"
+  return
+}
+
 # Collect port names that match any of the patterns
 proc ports_matching {block patterns} {
   set names {}
