@@ -198,7 +198,7 @@ $(BUILD)/engine/abstract.stamp: $(call last_output,engine) FORCE
 $(BUILD)/engine/views.stamp: $(BUILD)/engine/abstract.stamp
 	@$(foreach corner,$(VIEW_CORNERS),echo "layout: qlb_engine views $(corner)" && \
 	  $(call layout,engine,abstract,CORNER=$(corner) ABSTRACT_SOURCE=$(call last_output,engine),abstract_$(corner)) && ) true
-	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/engine/views
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/engine/views && touch $@
 
 # Early sign-off on the placed design
 EARLY_engine ?= $(BUILD)/engine/placed.def
@@ -369,7 +369,7 @@ flat-timing: $(call level_output,slice) $(call level_output,engine)
 SELECT_CORNERS := SS FF
 
 .PHONY: select-paths
-select-paths: $(call last_output,slice)
+select-paths: $(SLICE_BUILD)/final.odb
 	@mkdir -p $(SLICE_BUILD)/select
 	@$(foreach corner,$(SELECT_CORNERS),echo "select paths: qlb_slice tap $(corner)" && \
 	  { $(call timing_run,scripts/select_paths.tcl,CORNER=$(corner) BUILD_DIR=$(SLICE_BUILD) $(CHECK_SETTINGS) PLATFORM_DIR=$(PLATFORM)) \
@@ -605,10 +605,11 @@ ci:
 SIGNOFF_RECORD ?=
 
 # Both levels of release 1.0 are rebuilt and the slice's layout is checked against the release
-# run. The ECO then runs on it, and the engine and the ECO's slice are signed off.
+# run. The ECO then runs on it, and the engine and the ECO's slice are signed off. The 1.50 GHz
+# grade is then built from its sources and signed off at both levels.
 .PHONY: signoff
 signoff:
-	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.stamp) $(ECO1)/*.stamp
+	rm -f $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(BUILD)/$(level)/*.stamp) $(ECO1)/*.stamp
 	$(MAKE) synth
 	$(MAKE) layout
 	$(MAKE) eco1
@@ -618,6 +619,7 @@ signoff:
 	$(MAKE) own-checks-eco1 flow-slack-engine flow-slack-eco1 flat-timing-eco1
 	$(MAKE) power-compare-eco1
 	$(MAKE) handoff-eco1
+	$(MAKE) signoff-1500
 
 # The release bars on both levels, after make signoff on the same build: every check, and
 # nothing may be open. Each level writes to a folder of its own, so the sign-off records stay.
@@ -625,6 +627,7 @@ signoff:
 release:
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/release_record
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml --out $(ECO1)/release_record
+	$(MAKE) release-1500
 
 # Release 1.0 as it was signed off
 .PHONY: signoff-1.0 release-1.0
@@ -865,7 +868,7 @@ $(BUILD)/engine_1500/abstract.stamp: $(call last_output,engine_1500) FORCE
 $(BUILD)/engine_1500/views.stamp: $(BUILD)/engine_1500/abstract.stamp
 	@$(foreach corner,$(VIEW_CORNERS),echo "layout: qlb_engine_1500 views $(corner)" && \
 	  $(call layout,engine_1500,abstract,$(STAGE_SETTINGS_engine_1500) CORNER=$(corner) ABSTRACT_SOURCE=$(call last_output,engine_1500),abstract_$(corner)) && ) true
-	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/engine_1500/views
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/engine_1500/views && touch $@
 
 .PHONY: layout-1500 layout-engine_1500 layout-slice_1500
 layout-1500: layout-engine_1500 layout-slice_1500
@@ -890,7 +893,7 @@ $(addprefix bench-,$(GRADE_LEVELS)): bench-%: grade-sources
 # and constraints, and every run of the grade's bench takes the grade's clock.
 GRADE_PERIOD_NS := 0.6666
 GRADE_VIEW = SLICE_BUILD=$(BUILD)/slice_1500 SLICE_LEVEL=slice_1500 SLICE_SOURCES=$(GRADE_SOURCE) SLICE_CHAINS_STAGE=place \
-  ENGINE_BUILD=$(BUILD)/engine_1500 CONSTRAINTS_SUFFIX=_1500 BENCH_PERIOD=$(GRADE_PERIOD_NS) \
+  ENGINE_BUILD=$(BUILD)/engine_1500 CONSTRAINTS_SUFFIX=_1500 BENCH_PERIOD=$(GRADE_PERIOD_NS) POWER_MEMORY_MW=1.67 \
   CHECKS_DIR=$(BUILD)/slice_1500/checks POWER_DIR=$(BUILD)/slice_1500/power \
   HANDOFF=$(BUILD)/handoff_1500 HANDOFF_WORK=$(BUILD)/handoff_1500_work PICTURES=$(BUILD)/pictures_1500
 
@@ -912,7 +915,6 @@ flow-slack-1500: $(BUILD)/slice_1500/final.odb $(BUILD)/engine_1500/final.odb
 
 own-checks-1500: $(BUILD)/slice_1500/final.odb check-floorplan-1500
 	@$(MAKE) --no-print-directory own-checks $(GRADE_VIEW)
-	@$(MAKE) --no-print-directory supply-pins-1500
 
 flat-timing-1500 power-compare-1500 handoff-1500 pictures-1500: %-1500: $(BUILD)/slice_1500/final.odb $(BUILD)/engine_1500/final.odb
 	@$(MAKE) --no-print-directory $* $(GRADE_VIEW)
@@ -921,11 +923,12 @@ flat-timing-1500 power-compare-1500 handoff-1500 pictures-1500: %-1500: $(BUILD)
 .PHONY: signoff-1500 release-1500
 signoff-1500: layout-1500
 	$(MAKE) equivalence-1500 cells-1500
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml --out $(BUILD)/engine_1500/signoff_record
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_1500.toml --out $(BUILD)/slice_1500/signoff_record
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml $(SIGNOFF_RECORD) --out $(BUILD)/engine_1500/signoff_record
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_1500.toml $(SIGNOFF_RECORD) --out $(BUILD)/slice_1500/signoff_record
 	$(MAKE) own-checks-1500 flow-slack-1500 flat-timing-1500
 	$(MAKE) power-compare-1500
 	$(MAKE) handoff-1500
+	$(MAKE) supply-pins-1500
 
 release-1500:
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml --out $(BUILD)/engine_1500/release_record

@@ -1,9 +1,10 @@
 # Supply pins of the 1.50 GHz grade's abstract
 # The grade's slice must keep release 1.1's supply straps and outline exactly. The reference is
-# release 1.1's hand-off abstract, which make handoff-eco1 writes into the hand-off folder.
+# release 1.1's hand-off abstract, which make handoff-eco1 writes into the hand-off folder, and
+# the candidate is the grade's, which make handoff-1500 writes.
 SUPPLY_CASES := tests/cases/supply_pins
-SUPPLY_REFERENCE ?= $(HANDOFF)/slice/qlb_slice.lef
-SUPPLY_CANDIDATE ?= $(BUILD)/slice_1500/views/qlb_slice.lef
+SUPPLY_REFERENCE ?= $(BUILD)/handoff/slice/qlb_slice.lef
+SUPPLY_CANDIDATE ?= $(BUILD)/handoff_1500/slice/qlb_slice.lef
 compare_supply = $(PYTHON) scripts/compare_supply_pins.py --reference $(1) --candidate $(2) --macro qlb_slice
 
 .PHONY: supply-pins-cases supply-pins-1500

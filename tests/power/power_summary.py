@@ -51,6 +51,10 @@ def read_case(name, simulation_log, power_log, times):
     if not enable:
         cannot_run(f"no memory enable share in {simulation_log}")
     figures["memory_enable_pct"] = float(enable.group(1))
+    cycles = int(closed.group(1)) - int(opened.group(1))
+    if cycles <= 0:
+        cannot_run(f"an empty activity window in {simulation_log}")
+    figures["period_ns"] = float(closed.group(3)) / cycles
     figures["window"] = (f"cycles {opened.group(1)} to {closed.group(1)} "
                          f"({int(closed.group(1)) - int(opened.group(1))}), "
                          f"{float(opened.group(2)):.1f} to {float(closed.group(2)):.1f} ns")
@@ -70,6 +74,7 @@ def main():
     parser.add_argument("--memories", type=int, default=24)
     parser.add_argument("--memory-extra-mw", type=float, default=1.5)
     parser.add_argument("--record", required=True, help="sign-off record of the slice")
+    parser.add_argument("--period-ns", type=float, help="the clock period that the bench must have simulated")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -85,7 +90,7 @@ def main():
             f"{name:9s} total_mw {figures['total_mw']:.3f} memories_mw {figures['memories_mw']:.3f} "
             f"engines_mw {figures['engines_mw']:.3f} top_mw {figures['top_mw']:.3f} clock_mw {figures['clock_mw']:.3f} "
             f"with_memory_extra_mw {figures['with_memory_extra_mw']:.3f} memory_enable_pct {figures['memory_enable_pct']:.2f} "
-            f"annotated_pct {figures['annotated_pct']:.2f} "
+            f"annotated_pct {figures['annotated_pct']:.2f} period_ns {figures['period_ns']:.4f} "
             f"window {figures['window']} simulation_s {figures['seconds']['simulation']} "
             f"power_s {figures['seconds']['power']}")
 
@@ -105,8 +110,15 @@ def main():
         f"(memory extra {arguments.memories} x {arguments.memory_extra_mw} mW = {extra_mw:.1f} mW; "
         f"by enable share bist {weighted['bist']:.3f} mW, workload {weighted['workload']:.3f} mW)")
 
-    # Compare with the total of the sign-off IR check
+    # Check the simulated clock against the grade's, to the bench's resolution of 1 ps a half period
     status = 0
+    if arguments.period_ns is not None:
+        for name, figures in cases.items():
+            if abs(figures["period_ns"] - arguments.period_ns) > 0.002:
+                lines.append(f"period: {name} simulated {figures['period_ns']:.4f} ns, not {arguments.period_ns} ns")
+                status = 1
+
+    # Compare with the total of the sign-off IR check
     logs = sorted(glob.glob(os.path.join(arguments.record, "ir", "*.log")))
     totals = [(path, match.group(1)) for path in logs for match in [IR_TOTAL.search(read(path))] if match]
     if not totals:
