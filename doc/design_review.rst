@@ -117,3 +117,45 @@ Change 1 makes a HOST decision report why the server-ID check failed, and sets t
 
 The ECO plan was also checked and found sound in these points: the alignment of the new flag with its lookup through the context registers, the 31-cycle latency, slot selection, the depth and write scheme of the decision FIFO, the reset of the new flops, chain balance and lockup latches, and the die-area goal.
 
+
+Grade 1500
+----------
+
+The 1.50 GHz grade is a second implementation of release 1.1's function at 666.6 ps in the same outline and pins (design plan, section Grade 1500). Its plan was worked through the same way before design work. The table keeps each finding with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The engine reads +31.8 ps at 740.7 ps, so about -42 ps at 666.6 ps. Its round is bit-symmetric, so SLVT must cover the same cone for every output bit, and the six engines hold 44% of all cells, so all-SLVT engines break the 25% limit. With the engine outline kept, the registered-S-box engine, the only fallback that keeps 24 cycles per CID, has no room.
+     - high
+     - The engine outline is free inside the slice. The SLVT share is planned as about half of each engine's cells and about 3% in the top. The engine is closed first, alone, to placement, and becomes the registered-S-box engine only if it is still more than 5% of the period short after Vt and sizing. The top's paths are fixed by RTL and sizing before Vt.
+     - placed timing of ``qlb_engine_1500`` at SS, +24.2 ps, recorded before slice work (run record of the grade); the SLVT share printed at every stage of both levels; ``make slvt-share`` on the grade's database
+   * - G2
+     - At 1.50 GHz the workload with 1.67 mW per memory is about 196 mW, which scales the slice's 1.70% drop to about 1.89%, before SLVT leakage and upsizing. M8 is at its widest, and the M9 straps are the supply pins of the abstract, so widening them breaks the drop-in, which the frozen check does not see for supply pins.
+     - medium
+     - Drop is cut inside the slice: M5 straps in the array's channels and M6 and M8 pairs every 5.0 um instead of 6.25 um. M9 and the bumps stay. A project check compares the supply pins of the grade's abstract with release 1.1's. The split of 2.0% and 0.4% stays.
+     - the ir check of ``qlb_slice_1500`` at the grade's power; ``make supply-pins-1500`` and its failure cases (``make supply-pins-cases``)
+   * - G3
+     - The bench takes its period from ``+period_ns``, which sign-off passes from the design description, but the project's own power, gate-level and reset scripts did not pass it, and the bench's default is 740.7 ps, so their activity would come from the 1.35 GHz clock.
+     - medium
+     - Every run of the grade's bench passes ``+period_ns=0.6666``: sign-off's from the grade's design descriptions, the power comparison and the reset simulation from the grade's targets. The power report states the period simulated. The scan shift runs at the 10 ns shift period in both grades.
+     - the power comparison of the grade (``make power-compare-1500``), with the period in its report; ``make reset-x`` under the grade's view
+   * - G4
+     - Nothing showed that the grade matches release 1.1 cycle for cycle. The specification leaves some cycle counts free (key load, ready after reset, a BIST run), so a grade one cycle off still passes the bench, and equivalence compares the grade's netlist only with its own RTL. The held bench also leaves no place for a test against a new surviving mutant.
+     - medium
+     - A lock-step simulation runs release 1.1's patched RTL, with the grade's IDCODE, beside the grade's RTL under every bench run and compares every output port before every edge of ``clk`` and ``tck``. Tests for the grade go in new files beside the held bench.
+     - ``make lockstep-1500`` in CI (12 of 12 runs without a mismatch), and ``make lockstep-1500-case``, which plants a register stage on ``dec_valid`` and must fail
+   * - G5
+     - CI took 1,339 s, of which the layout of both 1.0 levels took 473 s. A second implementation with its synthesis, layout, equivalence and benches adds about as much again.
+     - low
+     - The grade runs as its own CI group beside the others, and CI's time is measured before landing and given in the README.
+     - the CI run of the landing commit, whose time the README gives
+
+The grade's plan was also checked and found sound in these points: port paths with a register at the pin (344.7 ps for descriptors, 244.7 ps for migration inside the slice), ``dec_ready``'s outcomes computed ahead within 314.7 ps, the BIST select paths fixed by copies of the select register without latency, latency at 31 of 32 cycles and the 4-cycle interval, hold at FF and the hold-buffer area, the BIST cycle count, the bounds of the TAP and reset crossings, 1.67 mW per memory against the requirement's 1.5 mW, and 24 chains within two flops at a 10 ns shift.

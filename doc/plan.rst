@@ -224,3 +224,60 @@ The floorplan is derived in the floorplan notes. In outline:
      - beside their pins
 
 In each memory row the macros stand in back-to-back pairs, one mirrored, so that the pin edges face 6 um channels that hold the wrappers' registers and hold buffers. Macros are not rotated. Signals route on M2 to M7. A third of the M7 tracks is reserved for the chip's port buses overhead, as M7 routing obstructions in evenly spaced vertical bands.
+
+Grade 1500
+----------
+
+A second speed grade runs ``clk`` at 666.6 ps (1.50 GHz) at SS, 0.63 V and 100 C. It has the function of release 1.1 cycle for cycle, the same outline and the same pins, so a chip floorplan takes either grade. Its levels are ``qlb_engine_1500`` and ``qlb_slice_1500``. The grade is built from release 1.1's sources and its own patches in ``grade1500/``, which ``make grade-sources`` applies to a copy, and its layouts use the release flow with the settings of ``flow/grade_1500.tcl``. Release 1.1's sources, constraints and layouts are untouched.
+
+Clocking
+~~~~~~~~
+
+The grade's constraints in ``constraints/engine_1500`` and ``constraints/slice_1500`` are the release's with the period changed. The modes, the 5% derates, 22 ps setup and 8 ps hold uncertainty, the port budgets in picoseconds and every exception are those of release 1.1, so each port path has 74.1 ps less inside the slice. Shift stays at 10 ns and ``tck`` at 20 ns. The clock trees are built as in the release.
+
+Finding the work
+~~~~~~~~~~~~~~~~
+
+Release 1.1's routed databases, timed with the grade's constraints (run record "Release 1.1 at the 1.50 GHz period"), fail 959 endpoints in ``func`` at SS and none at FF. The classes decided the fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 at 666.6 ps
+     - Fix in the grade
+   * - engine round and key path
+     - 906 endpoints, worst -48.1 ps
+     - the engine synthesized at 666.6 ps with SLVT on its short cones, and SLVT by slack in the flow
+   * - ``dec_ready``
+     - 9, worst -41.1 ps
+     - ``10_decision_ready_last_mux``: both outcomes computed ahead, ``dec_ready`` selects at the last multiplexer of each of its 79 registers
+   * - array crossings
+     - 39, worst -43.2 ps
+     - ``12_server_reason_copies``: the reason bits of change 1 get their own copies of ``cross_prefix_ok`` and the entry's valid bit
+   * - BIST select
+     - 2, worst -31.9 ps
+     - ``11_sram_select_copies``: three copies of each wrapper's select register, for the control pins and each half of the write data
+   * - affinity compare (first grade placement)
+     - u_affinity -58.2 ps at global routing
+     - ``20`` to ``23``: a one-hot bank select per way and the bypass set match registered a stage early, the age order without a subtract, copies of the queue head for the tuple multiplexer
+   * - migration ready (first grade placement)
+     - ``desc_data[444]`` to ``mig_ready_q`` -21.5 ps
+     - ``24_migration_ready_late_inputs``: the late inputs enter at the last gate
+
+No patch adds a cycle or changes a port. The lock-step simulation compares the grade with release 1.1 at every output in every cycle of every bench run (verification plan).
+
+Engine
+~~~~~~
+
+The engine keeps its architecture: two columns of four S-boxes, two cycles per round, 24 cycles per CID. Synthesized at 666.6 ps with a lower leakage price (0.01), it takes SLVT where its paths need it. Laid out alone with scan flops, clock gates, derates and uncertainty, it reads +24.2 ps at placement against ideal clocks (``state`` to ``state`` through the inverse S-box and InvMixColumns), well inside the 33 ps (5% of the period) that would have called for the registered-S-box engine, and +20.6 ps in the flow after routing. Its outline, set from its netlist at 62% starting utilization, is 37.476 x 37.800 um, one site column wider than release 1.1's. The registered-S-box engine was not needed.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Repair may not use SLVT in the grade. A scripted step in the place, tree, route and ECO stages first returns to LVT every SLVT cell whose paths keep 60 ps of slack, then swaps to SLVT the cells of each path that misses a 10 ps margin, up to a cap of half the engine's cells or 6% of the top's. Each stage prints the share of its own cells and of all levels. The engine ends at 16.1% SLVT and the top at 0.9%, so all levels hold 7.3%, against the limit of 25% and the plan's allowance of about half of each engine and 3% in the top.
+
+Floorplan and grid
+~~~~~~~~~~~~~~~~~~
+
+The die, core, signal pins, pin order, M9 straps and bumps are release 1.1's. Inside, the engine rows stand 12.96 um apart instead of 10.80 um, because the channel between them carries the lower row's server IDs and the upper row's scan pins, and the engines stand 0.486 um further west, so that no two server-ID pins under one M5 strap knot at an engine's north edge. The M6 and M8 pairs are 5.0 um apart instead of 6.25 um, with M8 straps of 1.48 um, because the wide-metal rule wants 1.0 um beside a strap of 1.0 um or more. The M5 straps already run in the memory array's channels every 2.25 um. M7 stays free of power.
