@@ -566,7 +566,7 @@ layout: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(
 # equivalence. Each step keeps its own log.
 CI_BENCH := bench mutant-proofs
 CI_BENCH_ECO1 := bench-eco1 mutant-proofs-eco1
-CI_LAYOUT := synth layout eco1
+CI_LAYOUT := synth layout eco1 release-1.1-layout
 CI_CHECKS := flow-slack early check-floorplan cells equivalence
 CI_CHECKS_ECO1 := equivalence-eco1 own-checks own-checks-cases
 CI_GRADE := grade-constraints grade-constraints-cases what-if-1500-cases supply-pins-cases lockstep-1500-case \
@@ -613,6 +613,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) layout
 	$(MAKE) eco1
+	$(MAKE) release-1.1-layout
 	$(MAKE) equivalence-engine equivalence-eco1 cells-eco1
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/signoff_record
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml $(SIGNOFF_RECORD) --out $(ECO1)/signoff_record
@@ -749,6 +750,12 @@ $(ECO1)/final.odb: $(ECO1)/finish.stamp
 
 .PHONY: eco1
 eco1: release-1.0-layout $(ECO1)/final.odb
+
+# Release 1.1 layout
+# The ECO repeats exactly, so its layout must have the release 1.1 run's checksums.
+.PHONY: release-1.1-layout
+release-1.1-layout: $(ECO1)/final.odb
+	@sha256sum -c --quiet grade1500/release_1_1.sha256 && echo "release 1.1: the ECO's layout has the release run's checksums"
 
 # Checks of the ECO's database
 # The own checks, flat timing, power and the hand-off read the ECO's build and patched sources.

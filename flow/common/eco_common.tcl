@@ -31,13 +31,14 @@ proc read_scene_parasitics {spef} {
 }
 
 # Read each mode's constraints
+# The mode files lie beside the flow's constraints, so a grade's stage reads the grade's own.
 # A pattern that matches nothing only warns, and the case analysis behind it is lost without
 # a trace, so any message outside the allowed codes stops the stage. STA-1556 only notes that
 # the mode has a scene for each corner.
 proc read_mode_constraints {modes allowed_codes} {
   lappend allowed_codes STA-1556
   foreach mode $modes {
-    set sdc $::project_dir/constraints/$::level_name/$mode.sdc
+    set sdc [file join [file dirname $::sdc_file] $mode.sdc]
     puts "eco: reading $sdc"
     utl::teeStringBegin
     set failed [catch {read_sdc -mode $mode $sdc} error]
