@@ -125,7 +125,7 @@ power_plusargs = $(shell $(PYTHON) -c 'import json; runs = [run for run in json.
 
 # Power script in a session of its own
 # $(1) case, $(2) mode, $(3) activity file
-power_command = env CORNER=TT BUILD_DIR=$(POWER_SLICE) $(CHECK_SETTINGS) ENGINE_BUILD=$(POWER_ENGINE) POWER_CASE=$(1) POWER_MODE=$(2) \
+power_command = env CORNER=TT BUILD_DIR=$(POWER_SLICE) $(CHECK_SETTINGS) ENGINE_BUILD=$(POWER_ENGINE) POWER_MEMORY_EXTRA_MW=$(POWER_MEMORY_MW) POWER_CASE=$(1) POWER_MODE=$(2) \
   POWER_ACTIVITY=$(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/power_compare.tcl
 
 # Simulation of a power case
