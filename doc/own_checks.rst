@@ -176,3 +176,39 @@ Flat timing
    flat_hold_slack_ps 10.1 levels 14.0 (top 14.5, engine 14.0) gap 3.9 limit 10 PASS
 
 Hold inside an engine is 3.9 ps worse when timed flat than alone, within the 15 ps hold margin that the engine keeps for it. The check was seen to fail with the engine's parasitics missing (the timer stops, exit 1) and with a limit of 1 ps (``FLAT_LIMIT_PS=1``: gap 3.9, FAIL, exit 1). It runs in ``make signoff``, not in CI.
+
+Grade 1500
+----------
+
+The 1.50 GHz grade runs the same checks on its own databases with ``make own-checks-1500``, ``make flow-slack-1500`` and ``make flat-timing-1500``, which point them at ``build/engine_1500``, ``build/slice_1500``, the grade's source copy and ``constraints/slice_1500``, and give every run of the grade's bench ``+period_ns=0.6666``. Three checks are the grade's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+     - Failure cases
+   * - ``make grade-constraints``
+     - every SDC of ``constraints/*_1500`` with its release twin, line by line; only the period and the figures derived from it may differ
+     - ``make grade-constraints-cases``: a changed engine input budget and a file that the release lacks fail (exit 1), a missing folder cannot run (exit 2)
+   * - ``make supply-pins-1500``
+     - the supply pins (layer and rectangle of every shape) and the size of the grade's hand-off abstract with those of release 1.1's
+     - ``make supply-pins-cases``: an M9 strap moved by 0.5 um fails (exit 1), an identical abstract passes, one without supply pins cannot run (exit 2)
+   * - ``make what-if-1500``
+     - release 1.1's routed databases timed under the grade's constraints, every failing endpoint sorted into a class
+     - ``make what-if-1500-cases``: a garbled list, a list cut short and a missing list cannot run (exit 2)
+
+The lock-step simulation of the grade against release 1.1 is described in the verification plan. On the grade's final database of commit 05ee40d the own checks printed::
+
+   slvt_share_pct 7.5 limit 25 PASS
+   hold_buffer_area_pct 1.56 limit 7 PASS
+   hold_buffer_area_pct 3.03 limit 7 PASS
+   scan_chain_spread_flops 1 limit 2 PASS
+   reset_x_unknown_samples 0 limit 0 PASS
+   scan_shift_mismatches 0 limit 0 PASS
+   select paths: tap SS 72 registers, 0 untimed, 0 failing: PASS
+   select paths: tap FF 72 registers, 0 untimed, 0 failing: PASS
+   flat_setup_slack_ps 14.0 levels 12.9 (top 12.9, engine 20.6) gap -1.1 limit 10 PASS
+   flat_hold_slack_ps 14.4 levels 14.4 (top 14.4, engine 15.0) gap 0.0 limit 10 PASS
+
+The two hold-buffer lines are the engine's and the slice's, and the scan lines each level's. The select paths count 72 registers, three copies in each of the 24 wrappers.
