@@ -12,6 +12,19 @@ qlb_engine,setup_slack_ns,0.031797
 qlb_engine,synth_cells,6413
 qlb_engine,timed_endpoints,1700
 qlb_engine,wire_length_um,31079.1
+qlb_engine_1500,bench_engine_decryptions,400
+qlb_engine_1500,cell_area_um2,866.285
+qlb_engine_1500,core_area_um2,1258.66
+qlb_engine_1500,die_area_um2,1416.59
+qlb_engine_1500,excepted_endpoints,0
+qlb_engine_1500,exceptions,2
+qlb_engine_1500,hold_slack_ns,0.014704
+qlb_engine_1500,period_ns,0.6666
+qlb_engine_1500,power_mw,4.84445
+qlb_engine_1500,setup_slack_ns,0.027009
+qlb_engine_1500,synth_cells,6426
+qlb_engine_1500,timed_endpoints,1700
+qlb_engine_1500,wire_length_um,30984.4
 qlb_slice,bench_bist_cycles,10534
 qlb_slice,bench_cycles,9241
 qlb_slice,bench_decision_latency_cycles,31
@@ -31,6 +44,25 @@ qlb_slice,setup_slack_ns,0.028148
 qlb_slice,synth_cells,48338
 qlb_slice,timed_endpoints,92119
 qlb_slice,wire_length_um,603630
+qlb_slice_1500,bench_bist_cycles,10537
+qlb_slice_1500,bench_cycles,9241
+qlb_slice_1500,bench_decision_latency_cycles,31
+qlb_slice_1500,bench_lookup_interval_cycles,3.999
+qlb_slice_1500,bench_workload_end_ns,6151.8
+qlb_slice_1500,bench_workload_start_ns,803.9
+qlb_slice_1500,cell_area_um2,8295.31
+qlb_slice_1500,core_area_um2,56784.7
+qlb_slice_1500,die_area_um2,58862.3
+qlb_slice_1500,excepted_endpoints,15028
+qlb_slice_1500,exceptions,19
+qlb_slice_1500,hold_slack_ns,0.01402
+qlb_slice_1500,max_delays_ns,10.6666
+qlb_slice_1500,period_ns,0.6666
+qlb_slice_1500,power_mw,198.649
+qlb_slice_1500,setup_slack_ns,0.013895
+qlb_slice_1500,synth_cells,48219
+qlb_slice_1500,timed_endpoints,92788
+qlb_slice_1500,wire_length_um,601788
 qlb_slice_eco1,bench_bist_cycles,10534
 qlb_slice_eco1,bench_cycles,9241
 qlb_slice_eco1,bench_decision_latency_cycles,31
