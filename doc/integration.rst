@@ -5,6 +5,50 @@ The chip carries eight copies of ``qlb_slice``, one per 200G port. Each copy is 
 
 The signed-off layout is the one that ``make layout`` builds at commit 1d86cac, with the array at the top of the core and an ECO stage after routing. Release 1.0 was signed off on it in the release run of commit c2d12f8 (``runs/release_1_0.rst``), which rebuilt it from a clean checkout into an empty build folder with the same DEF and GDS checksums at both levels, and ran the whole sign-off and the release bars of both levels on it. Figures taken from that layout name their run. "The release run" is that run. "The hand-off run" is the ``make handoff`` step of the release run, which wrote the package below, and its figures equal those of the earlier hand-off run on the same layout (``runs/handoff.rst``). The pin, band and bump tables are generated from the abstract of that layout. If the layout is rebuilt, you must run ``make handoff`` and ``make handoff-pins HANDOFF_PINS_RUN=...`` again and refresh every figure that names the hand-off run.
 
+Release 1.2: two speed grades
+-----------------------------
+
+Release 1.2 delivers the slice in two grades. The 1.35 GHz grade is release 1.1's layout, unchanged, with its package from ``make handoff-eco1``. The 1.50 GHz grade runs ``clk`` at 666.6 ps and is a new implementation of the same function, with its package from ``make handoff-1500`` in ``build/handoff_1500/``. A chip floorplan takes either grade in the same place.
+
+These are the same in both grades:
+
+* the pins, their layers and order, and the outline (the grade's frozen check against release 1.1's final layout), and the supply pins of the abstract (``make supply-pins-1500``),
+* the bumps and the M9 straps under them, and the M7 bands open for the chip's buses,
+* the function, cycle for cycle at every port (the lock-step simulation against release 1.1), the decision table, the configuration operations, the rate of one lookup every 4 cycles and the 31-cycle latency,
+* the port budgets in picoseconds, the modes and the constraints apart from the period.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.35 GHz grade
+     - 1.50 GHz grade
+   * - ``clk`` period at SS
+     - 740.7 ps
+     - 666.6 ps
+   * - IDCODE
+     - 32'h1001_0001
+     - 32'h2001_0001
+   * - scan chains
+     - 24 of 403 or 404 flops, release 1.1's definition
+     - 24 of 407 or 408 flops, the grade's definition (``scan/qlb_slice_chains.txt`` of its package)
+   * - timing views
+     - release 1.1's Liberty at SS, TT and FF
+     - the grade's own, written from its layout one corner a session
+   * - power on the workload and the BIST run (TT)
+     - 140.4 mW and 115.2 mW
+     - 158.3 mW and 128.2 mW, at 0.666 ns
+   * - static drop at the drop check's power
+     - 1.58% VDD and 1.70% VSS at 176.5 mW
+     - 1.75% VDD and 1.69% VSS at 199 mW
+   * - cells in all levels
+     - 86,607
+     - 103,389
+
+Pick the scan chain definition and the patterns by the IDCODE, since the grades' chains differ. Use each grade's own Liberty views for chip timing. The grade's inner floorplan differs (engine rows 2.16 um further apart, the engines 0.486 um west, M6 and M8 supply pairs every 5.0 um), but nothing of it shows at the abstract's pins.
+
 Release 1.1
 -----------
 

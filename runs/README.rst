@@ -339,3 +339,11 @@ Release 1.1
 * ``eco1.rst``: the ECO of change 1 on release 1.0, its patch, the two runs of its stage (setup -4.4 ps after the patch alone, +8.9 ps after repair to a zero margin, +27.4 ps after repair to a 20 ps margin, as in 1.0) and the before-and-after table.
 * ``release_1_1.rst``: the release 1.1 run on a clean clone, commit 26d1bc6 and then 96c5f7e: ``qlb_engine`` and ``qlb_slice_eco1`` SIGNOFF PASS in sign-off (27 and 29 checks) and under the release bars (28 and 31), setup +26.7 ps, hold +14.0 ps, IR 1.70%. Excerpts in ``excerpts/*_1_1_*.txt`` and ``excerpts/qlb_slice_eco1_*.txt``; the older excerpt files hold the release 1.0 run.
 * CI: a clean clone of commit c9ec1df with an empty HOME ran 15 steps in 1,342 s, 13 passing; the two steps of the patched copy failed because its bench patch was not yet written then. A clean clone of the release commit 96c5f7e with an empty HOME passed 15 of 15 steps in 1,339 s.
+
+Grade 1500
+----------
+
+* ``grade1500_paths.rst``: release 1.1's routed databases timed at the grade's 666.6 ps, without a layout change: 959 endpoints fail in ``func`` at SS, by class, and none at FF. The table decided the grade's fixes.
+* ``grade1500.rst``: the grade's engine trials and runs, and the six slice runs from the first layout (-58.2 ps at global routing, in the affinity unit) to the layout that was signed off, with the cause and fix of each step.
+* The first sign-off runs, in the working tree: ``qlb_engine_1500`` with every check passing but the record, which had no rows yet (setup +27.0 ps, hold +14.7 ps; ``excerpts/qlb_engine_1500_first.txt``), and ``qlb_slice_1500`` on slice run 5, failing only the frozen pins and pin order, the levels check (the engine's report) and the record (setup +6.6 ps, hold +13.5 ps, drop 1.77% and 1.70% at 198.6 mW; ``excerpts/qlb_slice_1500_first.txt``).
+* The final sign-off runs, in the working tree at commit 05ee40d on the layout of slice run 7: ``qlb_engine_1500`` SIGNOFF PASS, 26 checks (setup +27.0 ps, hold +14.7 ps, drop 0.25%), and ``qlb_slice_1500`` SIGNOFF PASS, 30 checks (setup +13.9 ps, hold +14.0 ps, drop 1.75% and 1.69% at 198.7 mW), both with ``--record``; ``excerpts/qlb_engine_1500_signoff.txt`` and ``excerpts/qlb_slice_1500_signoff.txt``.

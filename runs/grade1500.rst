@@ -89,12 +89,62 @@ Slice runs
      - +20.9 ps, 0 faults
      - first sign-off run: frozen pins and pin order failed on 89 pins
    * - 6
-     - pins from release 1.1's pin table
+     - pins from release 1.1's pin table (a scratch build)
      - +8.0 ps
      - +15.7 ps
      - +12.9 ps, 0 faults
-     - the layout that was signed off
+     - -2.4 ps after the ECO stage, on ``mig_data[312]`` into ``u_migration_intake.op_q[0]``
+   * - 7
+     - the ECO stage reads the grade's mode files (commit 05ee40d)
+     - +8.0 ps
+     - +15.7 ps, 3 edges over
+     - +12.9 ps, 0 faults
+     - +12.9 ps and hold +14.4 ps after the ECO stage; the layout that was signed off
 
 In run 2 the M8 straps of 2.0 um stood 0.5 um apart at the new 5.0 um pitch, and the deck wants 1.0 um beside a strap of 1.0 um or more. In runs 2 and 3 the knot sat at the north edge of the middle engine of the lower row, where two server-ID pins 0.096 um apart lie under the slice's M5 strap, which stops at the engine's edge, and must both leave on M6 at once. Moving the engines west by nine sites puts fewer such pins under a strap (26 of the 195 on the north edges, against 33) and none of them in pairs there.
 
 The first sign-off run of ``qlb_slice_1500`` (layout of run 5) passed every check it reached except the frozen one: the pin placer had put the decision pins and the south-edge control pins elsewhere than release 1.1 does. Its drop at the grade's power of 199 mW was 1.77% on VDD and 1.70% on VSS. From run 6 every signal pin is drawn from ``grade1500/pins_release_1_1.txt``, which ``scripts/pin_table.py`` writes from release 1.1's final DEF.
+
+In run 6 the ECO stage timed the modes with the release's mode files, because it found them by the level's name (``constraints/slice``), so it saw 70 ps of setup slack at 740.7 ps and its hold repair pushed a migration input path 2.4 ps past 666.6 ps. The stage now reads the mode files beside the flow's constraints. In run 7 it read the grade's, saw +12.9 ps at SS before and after, and added 415 hold and repair cells. The same fix reran the engine's ECO stage, whose layout came out as before.
+
+Final sign-off
+--------------
+
+Both runs were made in the working tree at commit 05ee40d on the build of run 7, the engine first, each with ``--record``, which wrote the configurations' rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS qlb_engine_1500: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS qlb_slice_1500: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``qlb_engine_1500``
+     - ``qlb_slice_1500``
+   * - setup slack at SS
+     - +27.0 ps
+     - +13.9 ps
+   * - hold slack at FF
+     - +14.7 ps
+     - +14.0 ps
+   * - static drop
+     - 0.25% VDD, 0.23% VSS at 4.8 mW
+     - 1.75% VDD, 1.69% VSS at 198.7 mW
+   * - coverage
+     - 100% of lines and branches (bench of the grade's engine)
+     - 99.30% of lines, 99.55% of branches
+   * - mutants
+     - 28 of 30, 20 of 20
+     - 29 of 30, 16 of 20
+
+On the same build, ``make own-checks-1500 flow-slack-1500 flat-timing-1500`` passed (own-checks notes, section Grade 1500), ``make equivalence-1500`` found both netlists EQUIVALENT to the grade's RTL, and ``make power-compare-1500`` read 158.3 mW on the workload and 128.2 mW on the BIST run at TT, each simulated at 0.666 ns, under the 199 mW of the drop check. The excerpts are ``excerpts/qlb_engine_1500_signoff.txt`` and ``excerpts/qlb_slice_1500_signoff.txt``, and the first runs' ``excerpts/qlb_engine_1500_first.txt`` and ``excerpts/qlb_slice_1500_first.txt``.
+
+Not checked
+-----------
+
+* The release bars (``make release-1500``) were not run, and no run has built the grade from a clean checkout beside release 1.1 (release 1.2's release run).
+* Global routing of run 7 ends with three gcell edges one track over their adjusted capacity; detailed routing left no fault.
+* The surviving mutants of the grade's draw (28, 90, 99, 102 and 103) are those of release 1.1 under new numbers, but the mutant proofs were not run on the grade's copy.
+* DRC ran on the 125 windows that each sign-off run drew, which are not recorded.
