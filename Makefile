@@ -493,13 +493,13 @@ handoff-power: handoff-inputs
 	@( $(call timing_script,scripts/handoff_instance_power.tcl,BUILD_DIR=$(SLICE_BUILD) $(CHECK_SETTINGS) \
 	    POWER_ACTIVITY=$(POWER_DIR)/workload.vcd HANDOFF_INSTANCES=$(HANDOFF_WORK)/ir/instances.tsv PLATFORM_DIR=$(PLATFORM),$(HANDOFF_WORK)/ir/instances.log) )
 	@echo "handoff: drop of each rail"
-	@IR_DATABASE=$(SLICE_BUILD)/final.def IR_LEFS="$(HANDOFF_IR_LEFS)" IR_POWER=$(HANDOFF_WORK)/ir/instances.tsv \
+	@IR_DATABASE=$(SLICE_BUILD)/final.def IR_LEFS="$(HANDOFF_IR_LEFS)" IR_POWER=$(HANDOFF_WORK)/ir/instances.tsv IR_MEMORY_MW=$(POWER_MEMORY_MW) \
 	  IR_SOURCES=$(SLICE_BUILD)/power_sources.toml IR_OUT=$(HANDOFF_WORK)/ir PLATFORM_DIR=$(PLATFORM) \
 	  openroad -threads $(THREADS) -no_splash -exit scripts/ir_estimate.tcl > $(HANDOFF_WORK)/ir/estimate.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/ir/estimate.log; exit 1; }
 	@grep '^ir_estimate' $(HANDOFF_WORK)/ir/estimate.log
 	@$(PYTHON) scripts/handoff_power.py --power $(POWER_DIR) --estimate $(HANDOFF_WORK)/ir --record $(HANDOFF_RECORD) \
-	  --out $(HANDOFF)/power
+	  --memory-mw $(POWER_MEMORY_MW) --out $(HANDOFF)/power
 
 # Manifest of every file, with the commit and the run that made it
 handoff-manifest:
