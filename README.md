@@ -1,12 +1,46 @@
 # Fjordic-QLB slice
 
-Fjordic-QLB is the QUIC connection-ID dispatcher slice of a transport-offload load-balancer ASIC, one slice per 200G port. It takes a parsed IPv6 header descriptor, decrypts the 16-byte connection ID with one of two live AES-128 key generations, checks the recovered server ID against that generation's 1,024-entry server table, falls back to a 4-way, 4,096-entry affinity cache indexed by a Toeplitz hash of the 4-tuple, and returns a 40-bit decision. The host rewrites affinity entries over a migration port. The slice is built in ASAP7 for 1.35 GHz at SS, 0.63 V and 100 C, with six hardened AES decryption engines (`qlb_engine`), 24 `fakeram_256x64` memories, full scan and a march-based memory BIST run through an IEEE 1149.1 TAP.
+Fjordic-QLB is the QUIC connection-ID dispatcher slice of a transport-offload load-balancer ASIC, one slice per 200G port. It takes a parsed IPv6 header descriptor, decrypts the 16-byte connection ID with one of two live AES-128 key generations, checks the recovered server ID against that generation's 1,024-entry server table, falls back to a 4-way, 4,096-entry affinity cache indexed by a Toeplitz hash of the 4-tuple, and returns a 40-bit decision. The host rewrites affinity entries over a migration port. The slice is built in ASAP7 at SS, 0.63 V and 100 C in two speed grades, 1.35 GHz (release 1.1) and 1.50 GHz (the grade of release 1.2, in the same outline and pins), with six hardened AES decryption engines (`qlb_engine`), 24 `fakeram_256x64` memories, full scan and a march-based memory BIST run through an IEEE 1149.1 TAP.
 
 <img src="doc/images/qlb_slice.png" width="360" alt="Routed qlb_slice: memory array in the north, six engines in two rows in the south centre, M7 bands reserved for the chip's port buses">
 
-The picture shows the routed slice of release 1.1 (the ECO's layout, `make pictures-eco1`): the 24 memories in three rows of back-to-back pairs, the six engines below them, the descriptor pins on the west edge, and the ten reserved M7 bands (the supply grid is hidden).
+The picture of the 1.50 GHz grade's routed slice is `doc/images/qlb_slice_1500.png` (`make pictures-1500`), with the same outline, pins and array, and engine rows 2.16 um further apart. The picture shows the routed slice of release 1.1 (the ECO's layout, `make pictures-eco1`): the 24 memories in three rows of back-to-back pairs, the six engines below them, the descriptor pins on the west edge, and the ten reserved M7 bands (the supply grid is hidden).
 
 ## Status
+
+Two grades stand in this repository. The 1.35 GHz grade is release 1.1, signed off and released; its section and table follow below. The 1.50 GHz grade (levels `qlb_engine_1500` and `qlb_slice_1500`, interface specification revision 1.2) is signed off in the working tree at commit 05ee40d, but release 1.2, which is to hold both grades, has not had its release run yet: `make signoff` and then `make release` from a clean checkout in one uninterrupted run, which takes about four hours. Until that run, the grade's figures below come from the working-tree runs named beside them, and release 1.1 remains the released part.
+
+### The 1.50 GHz grade
+
+The grade is release 1.1's function at 666.6 ps, cycle for cycle, with the IDCODE 32'h2001_0001. It is built from release 1.1's sources with the patches in `grade1500/` (the IDCODE, the bench's expected IDCODE, the design descriptions at 0.6666 ns, and nine RTL timing patches that add no cycle), on the release flow with the settings of `flow/grade_1500.tcl` and the constraints of `constraints/*_1500` (`doc/plan.rst`, section Grade 1500; `runs/grade1500.rst`).
+
+**Signed off (working tree, commit 05ee40d):** `qlb_engine_1500`, SIGNOFF PASS (26 checks, `runs/excerpts/qlb_engine_1500_signoff.txt`); `qlb_slice_1500`, SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF, with the frozen check against release 1.1's final layout) (`runs/excerpts/qlb_slice_1500_signoff.txt`). The release bars (`make release-1500`) have not been run.
+
+| Target | Limit | 1.35 GHz, release 1.1 run | 1.50 GHz, working-tree runs |
+|---|---|---|---|
+| `clk` setup slack at SS, all modes | at least 0 | slice +26.7 ps, engine +31.8 ps | slice +13.9 ps, engine +27.0 ps |
+| hold slack at FF | at least 0 | slice +14.0 ps, engine +14.6 ps | slice +14.0 ps, engine +14.7 ps |
+| flat timing of both levels | within 10 ps of each level | +26.0 ps / +12.4 ps | +14.0 ps / +14.4 ps (gaps -1.1 and 0.0 ps) |
+| static drop at the workload's power, slice / engine | 2.0% / 0.4% | 1.58% VDD, 1.70% VSS at 176.5 mW / 0.18% | 1.75% VDD, 1.69% VSS at 199 mW / 0.25% and 0.23% |
+| SLVT share of all cells | at most 25% | 7.7% | 7.5% (engine 16.1%, top 1.1%) |
+| hold buffers, slice / engine | under 7% of cell area | 3.13% / 1.42% | 3.03% / 1.56% |
+| cells in all levels | about 80,000 | 86,607 synthesized | 86,775 synthesized (top 48,219, engine 6,426); 103,389 after layout (top 59,187, engine 7,367) |
+| engine | 24 cycles per CID, same ports | two columns of S-boxes, 37.368 x 37.800 um | the same architecture, 37.476 x 37.800 um |
+| power, workload and BIST run (TT) | under the drop check's | 140.4 mW and 115.2 mW | 158.3 mW and 128.2 mW, simulated at 0.666 ns |
+| outline, pins, pin order, supply pins | release 1.1's | - | the frozen check against release 1.1's final layout: ports, pins, pin order and outline kept; supply pins: SUPPLY_RESULT |
+| scan chains | 24 within 2 flops | 403 to 404 flops | 407 to 408 flops, shift simulated through every chain |
+| cycle for cycle with release 1.1 | every output, every cycle | - | lock-step simulation, 12 of 12 bench runs without a mismatch |
+| bench, coverage, mutants | 90% coverage, 85% and 70% of mutants | 99.35% / 99.66%, 28 of 30, 16 of 20 | 16 of 16 bench items, 99.30% of lines and 99.55% of branches, mutants 29 of 30 and 16 of 20 |
+
+Open for the grade, with the reason:
+
+- Release 1.2's release run has not been made, so neither grade has been signed off together from a clean checkout, the release bars have not run on the grade, the hand-off package of the grade has been built only in the working tree, and the v1.2 tag does not exist.
+- The memory figures rest on the typical-only `fakeram_256x64` model, as in release 1.1.
+- DRC ran on the windows that each sign-off run drew; which ones is not recorded.
+- Global routing of the grade's slice ends with three gcell edges one track over their adjusted capacity; detailed routing left no fault (`runs/grade1500.rst`).
+- The grade's surviving mutants (28, 90, 99, 102 and 103 of its draw) are release 1.1's survivors under new numbers, but the mutant proofs have not been run on the grade's source copy.
+
+### The 1.35 GHz grade, release 1.1
 
 Release 1.1 is the ECO of change 1 on release 1.0: a HOST decision carries the reason of the failed server-ID check in backend bits 1:0, and the IDCODE's version field is 4'h1 (interface specification, revision 1.1). The frozen 1.0 RTL, flow scripts and sign-off configurations are unchanged, `make` still rebuilds the 1.0 layout with the release run's checksums, and the ECO is a scripted stage on that database with its own sign-off configuration, `signoff/qlb_slice_eco1.toml` (`runs/eco1.rst`).
 
@@ -53,8 +87,8 @@ Open, with the reason:
 
 - DRC: the deck has run on 315 of the slice's 625 windows of the 1.0 layout over nine draws, all clean, and the other 310 are unchecked. The release 1.1 run's DRC check drew its own windows and passed; which ones it drew is not recorded. Each draw takes about 45 minutes and favours some windows (`runs/slice_drc_windows.rst`).
 - Global routing of the 1.0 layout ends with one gcell edge over its adjusted capacity by one track, in the array's central channel. Detailed routing left no violation (`runs/slice_congestion.rst`).
-- The sign-off setup slack of the slice went from +28.1 ps to +26.7 ps on the same path, from `dec_ready` into `u_decision.count`, whose cells are all released ones. The cause was not traced (`runs/eco1.rst`).
-- The hold repair of the ECO padded four endpoints, which moved the setup and hold constraints of `desc_data[400]` and `desc_data[349]` in the Liberty views by up to 30 ps at SS (`doc/integration.rst`).
+- The sign-off setup slack of the slice went from +28.1 ps to +26.7 ps on the same path, from `dec_ready` into `u_decision.count`, whose cells are all released ones. Traced since: every stage of the path is unchanged, and the port budgets' reference register (the one nearest the mean clock arrival) moved by 1.5 ps, because the two leaf buffers that took the ECO's new flops arrive about 1 ps later (`runs/eco1.rst`).
+- The hold repair of the ECO padded four endpoints, which moved the setup and hold constraints of `desc_data[400]` and `desc_data[349]` in the Liberty views by up to 30 ps at SS (`doc/integration.rst`). The repair ran over the whole design because setup repair was needed, and padded endpoints that it judged narrow though they met the margin; a later ECO limits repair to the patch's endpoints (`runs/eco1.rst`). Release 1.1 is not reissued for it.
 - The slice-24 mutant is caught by a check of the implementation's configuration latency, which the specification leaves free up to 32 cycles (`doc/verification.rst`).
 - No chip floorplan has yet placed the abstract or routed over its M7 bands.
 - `make model` runs outside CI by design; its last run passed (`doc/model.rst`). Change 1 does not touch the affinity ordering that the models check.
@@ -85,6 +119,12 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | `make flat-timing-eco1`, `make own-checks-eco1` | flat timing and the own checks on the ECO's database (without `-eco1`, on release 1.0) |
 | `make mutant-proofs` | the proofs that the eight surviving mutants change no port where the slice uses them, each with a twin that must fail |
 | `make select-paths` | times each BIST select register's own paths to its memory in the tap mode, at SS and FF |
+| `make grade-sources` | writes the grade's source copy in `build/grade1500/src` from release 1.1's sources, `eco/*.patch` and `grade1500/*.patch` |
+| `make bench-1500`, `make lockstep-1500` | the grade's bench, coverage and mutants at 0.6666 ns, and the lock-step simulation against release 1.1 (`make lockstep-1500-case` plants a one-cycle delay that must fail) |
+| `make layout-1500`, `make equivalence-1500` | synthesis and layout of both grade levels into `build/engine_1500` and `build/slice_1500`, and equivalence of their netlists with the grade's RTL |
+| `make signoff-1500`, `make release-1500` | the grade's sign-off of both levels with its own checks, flat timing, power, hand-off and the supply-pin comparison, and its release bars; `make signoff` and `make release` include them |
+| `make own-checks-1500`, `make flat-timing-1500`, `make power-compare-1500`, `make handoff-1500`, `make pictures-1500` | the own checks, flat timing, power comparison, hand-off package (`build/handoff_1500/`) and pictures of the grade |
+| `make what-if-1500`, `make grade-constraints` | release 1.1's layout timed at the grade's period, by class, and the check that the grade's constraints differ from the release's only where the period enters |
 | `tb/run_bench.sh` | every run of the top-level testbench in Verilator |
 
 Put `build/` where you like (it may be a link to a cache folder); nothing in it is committed.
@@ -107,3 +147,5 @@ Put `build/` where you like (it may be a link to a cache folder); nothing in it 
 | `runs/release_1_0.rst` | the release 1.0 run: commands, verdicts, figures and step times |
 | `runs/eco1.rst` | the ECO of change 1: the patch, the ECO stage's runs and the before-and-after table |
 | `runs/release_1_1.rst` | the release 1.1 run: commands, verdicts, figures and step times |
+| `runs/grade1500_paths.rst` | release 1.1's layout at the grade's period, its failing endpoints by class |
+| `runs/grade1500.rst` | the grade's engine and slice runs, from the first layout to the one signed off |
