@@ -27,7 +27,7 @@ The grade is release 1.1's function at 666.6 ps, cycle for cycle, with the IDCOD
 | cells in all levels | about 80,000 | 86,607 synthesized | 86,775 synthesized (top 48,219, engine 6,426); 103,389 after layout (top 59,187, engine 7,367) |
 | engine | 24 cycles per CID, same ports | two columns of S-boxes, 37.368 x 37.800 um | the same architecture, 37.476 x 37.800 um |
 | power, workload and BIST run (TT) | under the drop check's | 140.4 mW and 115.2 mW | 158.3 mW and 128.2 mW, simulated at 0.666 ns |
-| outline, pins, pin order, supply pins | release 1.1's | - | the frozen check against release 1.1's final layout: ports, pins, pin order and outline kept; supply pins: SUPPLY_RESULT |
+| outline, pins, pin order, supply pins | release 1.1's | - | the frozen check against release 1.1's final layout: ports, pins, pin order and outline kept; supply pins identical to release 1.1's hand-off abstract, 74 shapes (`make supply-pins-1500`) |
 | scan chains | 24 within 2 flops | 403 to 404 flops | 407 to 408 flops, shift simulated through every chain |
 | cycle for cycle with release 1.1 | every output, every cycle | - | lock-step simulation, 12 of 12 bench runs without a mismatch |
 | bench, coverage, mutants | 90% coverage, 85% and 70% of mutants | 99.35% / 99.66%, 28 of 30, 16 of 20 | 16 of 16 bench items, 99.30% of lines and 99.55% of branches, mutants 29 of 30 and 16 of 20 |
