@@ -105,7 +105,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci`, which runs the benches, coverage and mutants of the release and of the patched copy beside synthesis, layout of both levels to GDS and the ECO stage, then flow slack, early sign-off, floorplan check, cells, equivalence of both levels and of the ECO's netlist with the patched RTL, the own checks and their failure cases, and the surviving-mutant proofs of both source trees, in groups side by side; 1,339 s (15 of 15 steps) on a clean clone of commit 96c5f7e, the release 1.1 commit, with an empty HOME, while no other run shared the machine |
+| `.ci/run` | the test command: a clean build and `make ci`, which runs the benches, coverage and mutants of the release and of the patched copy beside synthesis, layout of both levels to GDS and the ECO stage, then flow slack, early sign-off, floorplan check, cells, equivalence of both levels and of the ECO's netlist with the patched RTL, the own checks and their failure cases, and the surviving-mutant proofs of both source trees, in groups side by side, and the 1.50 GHz grade as a group of its own (its constraint, what-if, supply-pin and lock-step failure cases, bench, lock-step simulation, synthesis, layout of both levels and equivalence) beside them; 1,585 s (26 of 26 steps, the grade's layout ending last) on a clean clone of commit b8c0cd5 with an empty HOME, while the grade's hand-off and power runs shared the machine; the commits after it change documents, run records and the hand-off's power recipe only. Release 1.1's commit took 1,339 s for its 15 steps |
 | `make synth layout` | synthesis and every layout stage of both levels of release 1.0, each rerun only when its inputs' content changes |
 | `make eco1` | checks the 1.0 layout against the release run's checksums (`eco/release_1_0.sha256`), synthesizes the patched RTL, computes the patch and runs the ECO stage and its finish into `build/eco1/` |
 | `make bench-eco1`, `make mutant-proofs-eco1` | the bench, coverage and mutants, and the mutant proofs, on the patched copy of the sources (`make eco1-sources` writes it from `eco/*.patch`) |
