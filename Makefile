@@ -926,6 +926,16 @@ own-checks-1500: $(BUILD)/slice_1500/final.odb check-floorplan-1500
 flat-timing-1500 power-compare-1500 handoff-1500 pictures-1500: %-1500: $(BUILD)/slice_1500/final.odb $(BUILD)/engine_1500/final.odb
 	@$(MAKE) --no-print-directory $* $(GRADE_VIEW)
 
+# Mutant proofs on the grade's source copy
+# The proofs run from the copy's own test folder, so they read the grade's RTL.
+.PHONY: mutant-proofs-1500
+mutant-proofs-1500: grade-sources
+	@failed=""; for proof in $(MUTANT_PROOFS); do \
+	  bash $(GRADE_SOURCE)/tests/mutants/run_proof.sh $$proof $(realpath $(BUILD))/grade1500/mutant_proofs || failed="$$failed $$proof"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs, grade 1500: failed:$$failed"; exit 1; fi; \
+	echo "mutant proofs, grade 1500: $(words $(MUTANT_PROOFS)) of $(words $(MUTANT_PROOFS)) as expected"
+
 # Sign-off of the grade
 .PHONY: signoff-1500 release-1500
 signoff-1500: layout-1500

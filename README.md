@@ -14,7 +14,7 @@ Two grades stand in this repository. The 1.35 GHz grade is release 1.1, signed o
 
 The grade is release 1.1's function at 666.6 ps, cycle for cycle, with the IDCODE 32'h2001_0001. It is built from release 1.1's sources with the patches in `grade1500/` (the IDCODE, the bench's expected IDCODE, the design descriptions at 0.6666 ns, and nine RTL timing patches that add no cycle), on the release flow with the settings of `flow/grade_1500.tcl` and the constraints of `constraints/*_1500` (`doc/plan.rst`, section Grade 1500; `runs/grade1500.rst`).
 
-**Signed off (working tree, commit 05ee40d):** `qlb_engine_1500`, SIGNOFF PASS (26 checks, `runs/excerpts/qlb_engine_1500_signoff.txt`); `qlb_slice_1500`, SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF, with the frozen check against release 1.1's final layout) (`runs/excerpts/qlb_slice_1500_signoff.txt`). The release bars (`make release-1500`) have not been run.
+**Signed off (working tree, commit 05ee40d):** `qlb_engine_1500`, SIGNOFF PASS (26 checks, `runs/excerpts/qlb_engine_1500_signoff.txt`); `qlb_slice_1500`, SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF, with the frozen check against release 1.1's final layout) (`runs/excerpts/qlb_slice_1500_signoff.txt`). The release bars then passed on the same build (`make release-1500`): `qlb_engine_1500` SIGNOFF PASS with 27 checks and `qlb_slice_1500` SIGNOFF PASS with 31, the lock and the record check (21 of 21 items) among them.
 
 | Target | Limit | 1.35 GHz, release 1.1 run | 1.50 GHz, working-tree runs |
 |---|---|---|---|
@@ -34,11 +34,11 @@ The grade is release 1.1's function at 666.6 ps, cycle for cycle, with the IDCOD
 
 Open for the grade, with the reason:
 
-- Release 1.2's release run has not been made, so neither grade has been signed off together from a clean checkout, the release bars have not run on the grade, the hand-off package of the grade has been built only in the working tree, and the v1.2 tag does not exist.
+- Release 1.2's release run has not been made, so the two grades have not been signed off together from a clean checkout in one uninterrupted run, the grade's hand-off package (52 files, `make handoff-1500`) has been built only in the working tree, and the v1.2 tag does not exist.
 - The memory figures rest on the typical-only `fakeram_256x64` model, as in release 1.1.
 - DRC ran on the windows that each sign-off run drew; which ones is not recorded.
 - Global routing of the grade's slice ends with three gcell edges one track over their adjusted capacity; detailed routing left no fault (`runs/grade1500.rst`).
-- The grade's surviving mutants (28, 90, 99, 102 and 103 of its draw) are release 1.1's survivors under new numbers, but the mutant proofs have not been run on the grade's source copy.
+- The grade's surviving mutants (28, 90, 99, 102 and 103 of its draw) are release 1.1's survivors under new numbers. `make mutant-proofs-1500` runs the eight proofs on the grade's copy: seven pass as expected, and `m29_decision_count` cannot run, because its mutant patch no longer applies to the decision unit that the `dec_ready` patch rewrote. It is a listed miss, outside CI, until the proof is written for the grade's decision unit.
 
 ### The 1.35 GHz grade, release 1.1
 
