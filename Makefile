@@ -927,14 +927,17 @@ flat-timing-1500 power-compare-1500 handoff-1500 pictures-1500: %-1500: $(BUILD)
 	@$(MAKE) --no-print-directory $* $(GRADE_VIEW)
 
 # Mutant proofs on the grade's source copy
-# The proofs run from the copy's own test folder, so they read the grade's RTL.
+# The proofs run from the copy's own test folder, so they read the grade's RTL. The decision
+# queue's count mutant has a copy of its own, since the grade rewrites the lines that the
+# release's mutant patch changes; the mutation is the same.
+MUTANT_PROOFS_1500 := $(patsubst m29_decision_count,m29_decision_count_1500,$(MUTANT_PROOFS))
 .PHONY: mutant-proofs-1500
 mutant-proofs-1500: grade-sources
-	@failed=""; for proof in $(MUTANT_PROOFS); do \
+	@failed=""; for proof in $(MUTANT_PROOFS_1500); do \
 	  bash $(GRADE_SOURCE)/tests/mutants/run_proof.sh $$proof $(realpath $(BUILD))/grade1500/mutant_proofs || failed="$$failed $$proof"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "mutant proofs, grade 1500: failed:$$failed"; exit 1; fi; \
-	echo "mutant proofs, grade 1500: $(words $(MUTANT_PROOFS)) of $(words $(MUTANT_PROOFS)) as expected"
+	echo "mutant proofs, grade 1500: $(words $(MUTANT_PROOFS_1500)) of $(words $(MUTANT_PROOFS_1500)) as expected"
 
 # Sign-off of the grade
 .PHONY: signoff-1500 release-1500

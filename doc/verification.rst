@@ -427,7 +427,7 @@ Each target rebuilds the source copy and runs the lock, design, bench, coverage 
      - 15 min, 4.1 GB
      - 3 min, 0.8 GB
 
-In the first slice run and in the engine run the survivors are those of release 1.1, which the proofs of section Surviving mutants answer. After patches 10 and 11 the draw numbers the mutants differently. Its survivors are the TAP's BYPASS load (28), the memory wrapper's read flag (90) and read data enable (99, 102), and the reset term of ``key_load`` (103), the same changes as release 1.1's 27, 90, 99, 101 and 102. This draw placed no mutant on the decision queue's count, and the four mutants that it placed in the restructured decision unit were caught. The proofs of ``tests/mutants/`` were written against release 1.1's decision unit and memory wrapper, which these patches change, and were not run on the grade's copy.
+In the first slice run and in the engine run the survivors are those of release 1.1, which the proofs of section Surviving mutants answer. After patches 10 and 11 the draw numbers the mutants differently. Its survivors are the TAP's BYPASS load (28), the memory wrapper's read flag (90) and read data enable (99, 102), and the reset term of ``key_load`` (103), the same changes as release 1.1's 27, 90, 99, 101 and 102. This draw placed no mutant on the decision queue's count, and the four mutants that it placed in the restructured decision unit were caught. ``make mutant-proofs-1500`` runs the proofs of ``tests/mutants/`` from the grade's copy, so that each reads the grade's RTL. Patch ``10_`` rewrites the lines of the decision unit that ``m29_decision_count``'s mutant patch changes, so that patch does not apply to the grade's copy. The grade runs ``m29_decision_count_1500`` in its place: the same mutation, the count's top bit dropped from the next count, written against the grade's decision unit, with the miter of Change 1. A run of ``make mutant-proofs-1500`` on the grade's copy with all sixteen patches gave 8 of 8 proofs as expected: each proof passed and each copy with a planted fault failed, and ``m29_decision_count_1500``'s proof without the bound failed as it must. That run took 17 minutes beside a layout run on the same machine.
 
 With the RTL of revision 1.1 under the grade's bench, the ``affinity_cases`` run with ``host_reasons`` fails on both of its IDCODE reads::
 
