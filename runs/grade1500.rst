@@ -146,5 +146,5 @@ Not checked
 
 * The release bars (``make release-1500``) were not run, and no run has built the grade from a clean checkout beside release 1.1 (release 1.2's release run).
 * Global routing of run 7 ends with three gcell edges one track over their adjusted capacity; detailed routing left no fault.
-* The surviving mutants of the grade's draw (28, 90, 99, 102 and 103) are those of release 1.1 under new numbers. The proofs ran on the grade's copy later (``make mutant-proofs-1500``, 8 of 8 as expected, with ``m29_decision_count_1500`` for the decision queue's count; Verification plan, section The 1.50 GHz grade).
+* The surviving mutants of the grade's draw (28, 90, 99, 102 and 103) are those of release 1.1 under new numbers. The proofs ran on the grade's copy later (``make mutant-proofs-1500``, 8 of 8 as expected, with ``m29_decision_count_1500`` for the decision queue's count; Slice verification, section The 1.50 GHz grade).
 * DRC ran on the 125 windows that each sign-off run drew, which are not recorded.
