@@ -570,7 +570,7 @@ CI_LAYOUT := synth layout eco1 release-1.1-layout
 CI_CHECKS := flow-slack early check-floorplan cells equivalence
 CI_CHECKS_ECO1 := equivalence-eco1 own-checks own-checks-cases
 CI_GRADE := grade-constraints grade-constraints-cases what-if-1500-cases supply-pins-cases lockstep-1500-case \
-  bench-1500 lockstep-1500 synth-1500 layout-1500 equivalence-1500
+  bench-1500 lockstep-1500 synth-1500 layout-1500 equivalence-1500 mutant-proofs-1500
 CI_STEPS := $(CI_BENCH) $(CI_BENCH_ECO1) $(CI_LAYOUT) $(CI_CHECKS) $(CI_CHECKS_ECO1) $(CI_GRADE)
 CI_DIR := $(BUILD)/ci
 

@@ -38,7 +38,7 @@ Open for the grade, with the reason:
 - The memory figures rest on the typical-only `fakeram_256x64` model, as in release 1.1.
 - DRC ran on the windows that each sign-off run drew; which ones is not recorded.
 - Global routing of the grade's slice ends with three gcell edges one track over their adjusted capacity; detailed routing left no fault (`runs/grade1500.rst`).
-- The grade's surviving mutants (28, 90, 99, 102 and 103 of its draw) are release 1.1's survivors under new numbers. `make mutant-proofs-1500` runs the proofs on the grade's copy, with `m29_decision_count_1500` for the decision queue's count, since the `dec_ready` patch rewrote the lines that the release's mutant patch changes: 8 of 8 as expected in a working-tree run. The target is outside CI.
+- The grade's surviving mutants (28, 90, 99, 102 and 103 of its draw) are release 1.1's survivors under new numbers. `make mutant-proofs-1500` runs the proofs on the grade's copy, with `m29_decision_count_1500` for the decision queue's count, since the `dec_ready` patch rewrote the lines that the release's mutant patch changes: 8 of 8 as expected in a working-tree run. CI runs it in the grade's group.
 
 ### The 1.35 GHz grade, release 1.1
 
