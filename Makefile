@@ -941,7 +941,7 @@ mutant-proofs-1500: grade-sources
 
 # Sign-off of the grade
 .PHONY: signoff-1500 release-1500
-signoff-1500: layout-1500
+signoff-1500: grade-sources layout-1500
 	$(MAKE) equivalence-1500 cells-1500
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml $(SIGNOFF_RECORD) --out $(BUILD)/engine_1500/signoff_record
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_1500.toml $(SIGNOFF_RECORD) --out $(BUILD)/slice_1500/signoff_record
@@ -950,7 +950,7 @@ signoff-1500: layout-1500
 	$(MAKE) handoff-1500
 	$(MAKE) supply-pins-1500
 
-release-1500:
+release-1500: grade-sources
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml --out $(BUILD)/engine_1500/release_record
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_1500.toml --out $(BUILD)/slice_1500/release_record
 
