@@ -8,7 +8,7 @@ The signed-off layout is the one that ``make layout`` builds at commit 1d86cac, 
 Release 1.2: two speed grades
 -----------------------------
 
-Release 1.2 delivers the slice in two grades. The 1.35 GHz grade is release 1.1's layout, unchanged, with its package from ``make handoff-eco1``. The 1.50 GHz grade runs ``clk`` at 666.6 ps and is a new implementation of the same function, with its package from ``make handoff-1500`` in ``build/handoff_1500/``. A chip floorplan takes either grade in the same place.
+Release 1.2 delivers the slice in two grades. The 1.35 GHz grade is release 1.1's layout, unchanged, with its package from ``make handoff-eco1``. The 1.50 GHz grade runs ``clk`` at 666.6 ps and is a new implementation of the same function, with its package from ``make handoff-1500`` in ``build/handoff_1500/``. Both packages and the figures below come from the release 1.2 run (``runs/release_1_2.rst``). A chip floorplan takes either grade in the same place.
 
 These are the same in both grades:
 
@@ -39,13 +39,13 @@ These differ:
      - the grade's own, written from its layout one corner a session
    * - power on the workload and the BIST run (TT)
      - 140.4 mW and 115.2 mW
-     - 158.3 mW and 128.2 mW, at 0.666 ns
+     - 157.6 mW and 127.6 mW, at 0.666 ns
    * - static drop at the drop check's power
      - 1.58% VDD and 1.70% VSS at 176.5 mW
-     - 1.75% VDD and 1.69% VSS at 199 mW
-   * - cells in all levels
-     - 86,607
-     - 103,389
+     - 1.75% VDD and 1.70% VSS at 197.9 mW
+   * - cells in all levels, counted by sign-off after synthesis and by the cell count after layout
+     - 86,607 and 101,851
+     - 86,547 and 103,017
 
 Pick the scan chain definition and the patterns by the IDCODE, since the grades' chains differ. Use each grade's own Liberty views for chip timing. The grade's inner floorplan differs (engine rows 2.16 um further apart, the engines 0.486 um west, M6 and M8 supply pairs every 5.0 um), but nothing of it shows at the abstract's pins.
 

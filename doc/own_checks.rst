@@ -198,17 +198,18 @@ The 1.50 GHz grade runs the same checks on its own databases with ``make own-che
      - release 1.1's routed databases timed under the grade's constraints, every failing endpoint sorted into a class
      - ``make what-if-1500-cases``: a garbled list, a list cut short and a missing list cannot run (exit 2)
 
-The lock-step simulation of the grade against release 1.1 is described in the verification plan. On the grade's final database of commit 05ee40d the own checks printed::
+The lock-step simulation of the grade against release 1.1 is described in the verification plan. On the grade's layout of the release 1.2 run (``runs/release_1_2.rst``) the own checks printed::
 
-   slvt_share_pct 7.5 limit 25 PASS
+   slvt_share_pct 7.7 limit 25 PASS
    hold_buffer_area_pct 1.56 limit 7 PASS
-   hold_buffer_area_pct 3.03 limit 7 PASS
+   hold_buffer_area_pct 2.99 limit 7 PASS
    scan_chain_spread_flops 1 limit 2 PASS
    reset_x_unknown_samples 0 limit 0 PASS
    scan_shift_mismatches 0 limit 0 PASS
    select paths: tap SS 72 registers, 0 untimed, 0 failing: PASS
    select paths: tap FF 72 registers, 0 untimed, 0 failing: PASS
-   flat_setup_slack_ps 14.0 levels 12.9 (top 12.9, engine 20.6) gap -1.1 limit 10 PASS
-   flat_hold_slack_ps 14.4 levels 14.4 (top 14.4, engine 15.0) gap 0.0 limit 10 PASS
+   flat_setup_slack_ps 15.5 levels 15.1 (top 15.1, engine 20.6) gap -0.4 limit 10 PASS
+   flat_hold_slack_ps 14.3 levels 14.3 (top 14.3, engine 15.0) gap 0.0 limit 10 PASS
 
+The working tree's earlier build of the grade (commit 05ee40d) had printed SLVT 7.5%, hold buffers 3.03% in the slice and flat timing +14.0 ps and +14.4 ps.
 The two hold-buffer lines are the engine's and the slice's, and the scan lines each level's. The select paths count 72 registers, three copies in each of the 24 wrappers.

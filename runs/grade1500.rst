@@ -110,6 +110,8 @@ In run 6 the ECO stage timed the modes with the release's mode files, because it
 Final sign-off
 --------------
 
+The runs below judged the working tree's build of run 7. The release 1.2 run built the grade again from a clean checkout, with a different slice layout from the same synthesis, and signed that off (``release_1_2.rst``); its figures are the grade's.
+
 Both runs were made in the working tree at commit 05ee40d on the build of run 7, the engine first, each with ``--record``, which wrote the configurations' rows of ``runs/signoff.csv``:
 
 .. code-block:: text

@@ -50,19 +50,19 @@ qlb_slice_1500,bench_decision_latency_cycles,31
 qlb_slice_1500,bench_lookup_interval_cycles,3.999
 qlb_slice_1500,bench_workload_end_ns,6151.8
 qlb_slice_1500,bench_workload_start_ns,803.9
-qlb_slice_1500,cell_area_um2,8295.31
+qlb_slice_1500,cell_area_um2,8233.98
 qlb_slice_1500,core_area_um2,56784.7
 qlb_slice_1500,die_area_um2,58862.3
 qlb_slice_1500,excepted_endpoints,15028
 qlb_slice_1500,exceptions,19
-qlb_slice_1500,hold_slack_ns,0.01402
+qlb_slice_1500,hold_slack_ns,0.014131
 qlb_slice_1500,max_delays_ns,10.6666
 qlb_slice_1500,period_ns,0.6666
-qlb_slice_1500,power_mw,198.649
-qlb_slice_1500,setup_slack_ns,0.013895
+qlb_slice_1500,power_mw,197.945
+qlb_slice_1500,setup_slack_ns,0.018561
 qlb_slice_1500,synth_cells,48219
-qlb_slice_1500,timed_endpoints,92788
-qlb_slice_1500,wire_length_um,601788
+qlb_slice_1500,timed_endpoints,92803
+qlb_slice_1500,wire_length_um,603616
 qlb_slice_eco1,bench_bist_cycles,10534
 qlb_slice_eco1,bench_cycles,9241
 qlb_slice_eco1,bench_decision_latency_cycles,31

@@ -15,4 +15,4 @@ File                           Contents
 
 ``qlb_slice_1_1_chains.txt`` is generated too: the ECO stage of change 1 (``flow/eco1/eco.tcl``, ``make eco1``) reads the release 1.0 definition of the rebuilt layout, inserts the two new flops (``u_server_table.read_matched`` at position 86 of chain 9, ``u_server_table.cross_matched`` at position 272 of chain 20), renumbers the positions behind them and flips their parity, and writes ``build/eco1/scan_chains.txt``. This copy is that file from the release 1.1 run. A tester tells the two definitions apart by the IDCODE: version 4'h1 takes this file.
 
-The two ``1500`` files are generated the same way, by the placement stages of the grade's levels (``make layout-1500``, into ``build/slice_1500/scan_chains.txt`` and ``build/engine_1500/scan_chains.txt``), from the layout of commit 05ee40d that the grade's sign-off judged. A tester takes them for IDCODE version 4'h2.
+The two ``1500`` files are generated the same way, by the placement stages of the grade's levels (``make layout-1500``, into ``build/slice_1500/scan_chains.txt`` and ``build/engine_1500/scan_chains.txt``), from the layout of the release 1.2 run (built from commit c93e016), which the grade's sign-off judged in that run. A tester takes them for IDCODE version 4'h2. The slice's file replaces the one from the working tree's earlier layout of the grade, whose chains held the same flops in another order.
