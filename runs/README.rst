@@ -348,3 +348,9 @@ Grade 1500
 * The first sign-off runs, in the working tree: ``qlb_engine_1500`` with every check passing but the record, which had no rows yet (setup +27.0 ps, hold +14.7 ps; ``excerpts/qlb_engine_1500_first.txt``), and ``qlb_slice_1500`` on slice run 5, failing only the frozen pins and pin order, the levels check (the engine's report) and the record (setup +6.6 ps, hold +13.5 ps, drop 1.77% and 1.70% at 198.6 mW; ``excerpts/qlb_slice_1500_first.txt``).
 * The final sign-off runs, in the working tree at commit 05ee40d on the layout of slice run 7: ``qlb_engine_1500`` SIGNOFF PASS, 26 checks (setup +27.0 ps, hold +14.7 ps, drop 0.25%), and ``qlb_slice_1500`` SIGNOFF PASS, 30 checks (setup +13.9 ps, hold +14.0 ps, drop 1.75% and 1.69% at 198.7 mW), both with ``--record``; ``excerpts/qlb_engine_1500_signoff.txt`` and ``excerpts/qlb_slice_1500_signoff.txt``.
 * CI: a clean clone of commit b8c0cd5 with an empty HOME passed 26 of 26 steps in 1,585 s, with the grade's group (constraint, what-if, supply-pin and lock-step cases, bench, lock-step simulation, synthesis, layout of both grade levels, equivalence) ending last with its layout at 1,562 s and equivalence at 1,585 s. The release 1.0 layouts and release 1.1's ECO layout rebuilt to their release runs' checksums in the same run. The grade's hand-off and power runs shared the machine meanwhile.
+
+Release 1.2
+-----------
+
+* ``release_1_2.rst``: the release 1.2 run on a clean clone, commit c93e016 and then 2b014ec, with both grades: ``qlb_engine`` and ``qlb_slice_eco1`` SIGNOFF PASS in sign-off (28 and 30 checks) with release 1.1's figures, and ``qlb_engine_1500`` and ``qlb_slice_1500`` SIGNOFF PASS in sign-off (26 and 30 checks): the grade's slice at setup +18.6 ps, hold +14.1 ps, drop 1.75% and 1.70% at 197.9 mW, on a clean build whose layout differs from the working tree's run 7. The release bars then passed on all four: 28, 31, 27 and 31 checks. Excerpts in ``excerpts/*_1_2_*.txt``; the grade's working-tree excerpts keep their names.
+* CI beside the run: a clean clone of commit c93e016 with an empty HOME passed 26 of 26 steps in 2,663 s, and one of commit d1ce33c, with the grade's mutant proofs added, 27 of 27 in 2,705 s.

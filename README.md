@@ -4,47 +4,49 @@ Fjordic-QLB is the QUIC connection-ID dispatcher slice of a transport-offload lo
 
 <img src="doc/images/qlb_slice.png" width="360" alt="Routed qlb_slice: memory array in the north, six engines in two rows in the south centre, M7 bands reserved for the chip's port buses">
 
-The picture of the 1.50 GHz grade's routed slice is `doc/images/qlb_slice_1500.png` (`make pictures-1500`), with the same outline, pins and array, and engine rows 2.16 um further apart. The picture shows the routed slice of release 1.1 (the ECO's layout, `make pictures-eco1`): the 24 memories in three rows of back-to-back pairs, the six engines below them, the descriptor pins on the west edge, and the ten reserved M7 bands (the supply grid is hidden).
+The picture of the 1.50 GHz grade's routed slice is `doc/images/qlb_slice_1500.png` (`make pictures-1500`, drawn from the release 1.2 run's layout), with the same outline, pins and array, and engine rows 2.16 um further apart. The picture shows the routed slice of release 1.1 (the ECO's layout, `make pictures-eco1`): the 24 memories in three rows of back-to-back pairs, the six engines below them, the descriptor pins on the west edge, and the ten reserved M7 bands (the supply grid is hidden).
 
 ## Status
 
-Two grades stand in this repository. The 1.35 GHz grade is release 1.1, signed off and released; its section and table follow below. The 1.50 GHz grade (levels `qlb_engine_1500` and `qlb_slice_1500`, interface specification revision 1.2) is signed off in the working tree at commit 05ee40d, but release 1.2, which is to hold both grades, has not had its release run yet: `make signoff` and then `make release` from a clean checkout in one uninterrupted run, which takes about four hours. Until that run, the grade's figures below come from the working-tree runs named beside them, and release 1.1 remains the released part.
+Release 1.2 holds two grades: the 1.35 GHz grade, release 1.1's layout unchanged, and the 1.50 GHz grade (levels `qlb_engine_1500` and `qlb_slice_1500`, interface specification revision 1.2) in the same outline and pins. Both were built and signed off from a clean checkout in the release 1.2 run (`runs/release_1_2.rst`): a clean clone of commit c93e016 and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, which stopped at the grade's engine sign-off on a missing dependency (fixed in commit 2b014ec, with no layout or sign-off input changed), then in the same clone at 2b014ec the grade's part of `make signoff` and `make release SIGNOFF_JOBS=12`. The figures below come from that run.
+
+**Signed off and released (release 1.2 run):** 1.35 GHz: `qlb_engine` SIGNOFF PASS (28 checks) and `qlb_slice_eco1` SIGNOFF PASS (30 checks); 1.50 GHz: `qlb_engine_1500` SIGNOFF PASS (26 checks) and `qlb_slice_1500` SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF, with the frozen check against release 1.1's final layout). All four then passed the sign-off command's release bars (`make release`, nothing open, the lock and the record check among them): 28, 31, 27 and 31 checks. Excerpts: `runs/excerpts/*_1_2_*.txt`. `signoff/pending` is empty. Release 1.2 is tagged `v1.2` on commit 2b014ec, the commit of the grade's sign-off and of the release bars.
 
 ### The 1.50 GHz grade
 
-The grade is release 1.1's function at 666.6 ps, cycle for cycle, with the IDCODE 32'h2001_0001. It is built from release 1.1's sources with the patches in `grade1500/` (the IDCODE, the bench's expected IDCODE, the design descriptions at 0.6666 ns, and nine RTL timing patches that add no cycle), on the release flow with the settings of `flow/grade_1500.tcl` and the constraints of `constraints/*_1500` (`doc/plan.rst`, section Grade 1500; `runs/grade1500.rst`).
+The grade is release 1.1's function at 666.6 ps, cycle for cycle, with the IDCODE 32'h2001_0001. It is built from release 1.1's sources with the patches in `grade1500/` (the IDCODE, the bench's expected IDCODE, the design descriptions at 0.6666 ns, and nine RTL timing patches that add no cycle), on the release flow with the settings of `flow/grade_1500.tcl` and the constraints of `constraints/*_1500` (`doc/plan.rst`, section Grade 1500; `runs/grade1500.rst`). The clean build of the release run gave a different slice layout from the working tree's earlier build of the grade, with the same synthesis; the release run's layout is the grade's, and the cause of the difference was not traced (`runs/release_1_2.rst`, section Layout).
 
-**Signed off (working tree, commit 05ee40d):** `qlb_engine_1500`, SIGNOFF PASS (26 checks, `runs/excerpts/qlb_engine_1500_signoff.txt`); `qlb_slice_1500`, SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF, with the frozen check against release 1.1's final layout) (`runs/excerpts/qlb_slice_1500_signoff.txt`). The release bars then passed on the same build (`make release-1500`): `qlb_engine_1500` SIGNOFF PASS with 27 checks and `qlb_slice_1500` SIGNOFF PASS with 31, the lock and the record check (21 of 21 items) among them.
-
-| Target | Limit | 1.35 GHz, release 1.1 run | 1.50 GHz, working-tree runs |
+| Target | Limit | 1.35 GHz (release 1.2 run) | 1.50 GHz (release 1.2 run) |
 |---|---|---|---|
-| `clk` setup slack at SS, all modes | at least 0 | slice +26.7 ps, engine +31.8 ps | slice +13.9 ps, engine +27.0 ps |
-| hold slack at FF | at least 0 | slice +14.0 ps, engine +14.6 ps | slice +14.0 ps, engine +14.7 ps |
-| flat timing of both levels | within 10 ps of each level | +26.0 ps / +12.4 ps | +14.0 ps / +14.4 ps (gaps -1.1 and 0.0 ps) |
-| static drop at the workload's power, slice / engine | 2.0% / 0.4% | 1.58% VDD, 1.70% VSS at 176.5 mW / 0.18% | 1.75% VDD, 1.69% VSS at 199 mW / 0.25% and 0.23% |
-| SLVT share of all cells | at most 25% | 7.7% | 7.5% (engine 16.1%, top 1.1%) |
-| hold buffers, slice / engine | under 7% of cell area | 3.13% / 1.42% | 3.03% / 1.56% |
-| cells in all levels | about 80,000 | 86,607 synthesized | 86,775 synthesized (top 48,219, engine 6,426); 103,389 after layout (top 59,187, engine 7,367) |
+| `clk` setup slack at SS, all modes | at least 0 | slice +26.7 ps, engine +31.8 ps | slice +18.6 ps, engine +27.0 ps |
+| hold slack at FF | at least 0 | slice +14.0 ps, engine +14.6 ps | slice +14.1 ps, engine +14.7 ps |
+| flat timing of both levels, setup at SS and hold at FF | within 10 ps of each level | +26.0 ps / +12.4 ps (gaps 0.0 and 1.9 ps) | +15.5 ps / +14.3 ps (gaps -0.4 and 0.0 ps) |
+| static drop at the workload's power, slice / engine | 2.0% / 0.4% | 1.58% VDD, 1.70% VSS at 176.5 mW / 0.18% | 1.75% VDD, 1.70% VSS at 197.9 mW / 0.25% and 0.23% |
+| SLVT share of all cells | at most 25% | 7.7% | 7.7% (engine 16.1%, top 1.3%) |
+| hold buffers, slice / engine | under 7% of cell area | 3.13% / 1.42% | 2.99% / 1.56% |
+| cells in all levels | about 80,000 | 86,607 after synthesis, 101,851 after layout | 86,547 after synthesis (top 48,219), 103,017 after layout (top 58,815, engine 7,367) |
 | engine | 24 cycles per CID, same ports | two columns of S-boxes, 37.368 x 37.800 um | the same architecture, 37.476 x 37.800 um |
-| power, workload and BIST run (TT) | under the drop check's | 140.4 mW and 115.2 mW | 158.3 mW and 128.2 mW, simulated at 0.666 ns |
+| power, workload and BIST run (TT) | under the drop check's | 140.4 mW and 115.2 mW | 157.6 mW and 127.6 mW, simulated at 0.666 ns |
 | outline, pins, pin order, supply pins | release 1.1's | - | the frozen check against release 1.1's final layout: ports, pins, pin order and outline kept; supply pins identical to release 1.1's hand-off abstract, 74 shapes (`make supply-pins-1500`) |
 | scan chains | 24 within 2 flops | 403 to 404 flops | 407 to 408 flops, shift simulated through every chain |
-| cycle for cycle with release 1.1 | every output, every cycle | - | lock-step simulation, 12 of 12 bench runs without a mismatch |
-| bench, coverage, mutants | 90% coverage, 85% and 70% of mutants | 99.35% / 99.66%, 28 of 30, 16 of 20 | 16 of 16 bench items, 99.30% of lines and 99.55% of branches, mutants 29 of 30 and 16 of 20 |
+| cycle for cycle with release 1.1 | every output, every cycle | - | lock-step simulation, 12 of 12 bench runs without a mismatch (CI) |
+| bench, coverage, mutants | 90% coverage, 85% and 70% of mutants | 16 of 16, 99.35% / 99.66%, 28 of 30, 16 of 20 | 16 of 16 bench items, 99.30% of lines and 99.55% of branches, mutants 29 of 30 and 16 of 20 |
+| hand-off package | every view | 52 files (`make handoff-eco1`) | 52 files (`make handoff-1500`, `build/handoff_1500/`) |
 
-Open for the grade, with the reason:
+Open, with the reason:
 
-- Release 1.2's release run has not been made, so the two grades have not been signed off together from a clean checkout in one uninterrupted run, the grade's hand-off package (52 files, `make handoff-1500`) has been built only in the working tree, and the v1.2 tag does not exist.
+- The release 1.2 run was not one uninterrupted run: `make signoff` stopped at the grade's engine sign-off, because no target wrote the grade's engine description in a clean build. The fix (commit 2b014ec) changed no layout or sign-off input, and no layout stage ran again after it, but the grade's part and the release bars ran in the clone brought to that commit.
+- The grade's slice layout from the clean build differs from the working tree's earlier build of it; each stage's stamp does not follow the flow's shared scripts under `flow/common`, which is the likely cause, and was not traced.
 - The memory figures rest on the typical-only `fakeram_256x64` model, as in release 1.1.
-- DRC ran on the windows that each sign-off run drew; which ones is not recorded.
-- Global routing of the grade's slice ends with three gcell edges one track over their adjusted capacity; detailed routing left no fault (`runs/grade1500.rst`).
-- The grade's surviving mutants (28, 90, 99, 102 and 103 of its draw) are release 1.1's survivors under new numbers. `make mutant-proofs-1500` runs the proofs on the grade's copy, with `m29_decision_count_1500` for the decision queue's count, since the `dec_ready` patch rewrote the lines that the release's mutant patch changes: 8 of 8 as expected in a working-tree run. CI runs it in the grade's group.
+- DRC ran on the windows that each sign-off run drew: for the release run's two slices these are listed in `runs/release_1_2.rst` (124 of 625 windows each); the release bars' draws were not placed.
+- Global routing of the grade's slice ended with one gcell edge one track over its adjusted capacity, and the incremental router printed no overflow figure after its rerouting passes; detailed routing left no fault.
+- The grade's surviving mutants (28, 90, 99, 102 and 103 of its draw) are release 1.1's survivors under new numbers. `make mutant-proofs-1500` runs the proofs on the grade's copy, with `m29_decision_count_1500` for the decision queue's count, since the `dec_ready` patch rewrote the lines that the release's mutant patch changes: 8 of 8 as expected, in CI in the grade's group.
 
 ### The 1.35 GHz grade, release 1.1
 
 Release 1.1 is the ECO of change 1 on release 1.0: a HOST decision carries the reason of the failed server-ID check in backend bits 1:0, and the IDCODE's version field is 4'h1 (interface specification, revision 1.1). The frozen 1.0 RTL, flow scripts and sign-off configurations are unchanged, `make` still rebuilds the 1.0 layout with the release run's checksums, and the ECO is a scripted stage on that database with its own sign-off configuration, `signoff/qlb_slice_eco1.toml` (`runs/eco1.rst`).
 
-The figures below come from the release 1.1 run (`runs/release_1_1.rst`): a clean clone of commit 26d1bc6 and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, which rebuilt both 1.0 layouts with the release run's checksums, ran the ECO, signed off the engine and the ECO's slice and ran the own checks, flow slack, flat timing and the power comparison; its last step, the hand-off package, stopped at the manifest script, which was fixed in commit b7241f5. The clone was then brought to commit 96c5f7e, which changes no layout or sign-off input, and `make handoff-eco1` and `make release` ran there.
+The figures below come from the release 1.1 run (`runs/release_1_1.rst`): a clean clone of commit 26d1bc6 and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, which rebuilt both 1.0 layouts with the release run's checksums, ran the ECO, signed off the engine and the ECO's slice and ran the own checks, flow slack, flat timing and the power comparison; its last step, the hand-off package, stopped at the manifest script, which was fixed in commit b7241f5. The clone was then brought to commit 96c5f7e, which changes no layout or sign-off input, and `make handoff-eco1` and `make release` ran there. The release 1.2 run rebuilt release 1.1's layout to the same checksums and gave the same sign-off figures (`runs/release_1_2.rst`).
 
 **Signed off:** `qlb_engine`, SIGNOFF PASS (27 checks); `qlb_slice_eco1`, the slice of release 1.1, SIGNOFF PASS (29 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF). Both passed the sign-off command's release bars too (`signoff run --release`, with nothing open): the engine with 28 checks and the ECO's slice with 31, the lock and the record check comparing with `runs/signoff.csv` among them. `signoff/pending` is empty.
 
@@ -105,7 +107,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci`, which runs the benches, coverage and mutants of the release and of the patched copy beside synthesis, layout of both levels to GDS and the ECO stage, then flow slack, early sign-off, floorplan check, cells, equivalence of both levels and of the ECO's netlist with the patched RTL, the own checks and their failure cases, and the surviving-mutant proofs of both source trees, in groups side by side, and the 1.50 GHz grade as a group of its own (its constraint, what-if, supply-pin and lock-step failure cases, bench, lock-step simulation, synthesis, layout of both levels and equivalence) beside them; 1,585 s (26 of 26 steps, the grade's layout ending last) on a clean clone of commit b8c0cd5 with an empty HOME, while the grade's hand-off and power runs shared the machine; the commits after it change documents, run records and the hand-off's power recipe only. Release 1.1's commit took 1,339 s for its 15 steps |
+| `.ci/run` | the test command: a clean build and `make ci`, which runs the benches, coverage and mutants of the release and of the patched copy beside synthesis, layout of both levels to GDS and the ECO stage, then flow slack, early sign-off, floorplan check, cells, equivalence of both levels and of the ECO's netlist with the patched RTL, the own checks and their failure cases, and the surviving-mutant proofs of both source trees, in groups side by side, and the 1.50 GHz grade as a group of its own (its constraint, what-if, supply-pin and lock-step failure cases, bench, lock-step simulation, synthesis, layout of both levels, equivalence and mutant proofs) beside them; 2,705 s (27 of 27 steps, the grade's group ending last) on a clean clone of commit d1ce33c with an empty HOME, beside the release 1.2 run on the same machine, and 1,585 s for the 26 steps of commit b8c0cd5 with only hand-off and power runs beside it; the commits after d1ce33c change the grade's make dependencies, documents and run records. Release 1.1's commit took 1,339 s for its 15 steps |
 | `make synth layout` | synthesis and every layout stage of both levels of release 1.0, each rerun only when its inputs' content changes |
 | `make eco1` | checks the 1.0 layout against the release run's checksums (`eco/release_1_0.sha256`), synthesizes the patched RTL, computes the patch and runs the ECO stage and its finish into `build/eco1/` |
 | `make bench-eco1`, `make mutant-proofs-eco1` | the bench, coverage and mutants, and the mutant proofs, on the patched copy of the sources (`make eco1-sources` writes it from `eco/*.patch`) |
