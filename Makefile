@@ -958,3 +958,6 @@ include grade1500/eco_trace.mk
 include grade1500/lockstep.mk
 include grade1500/supply_pins.mk
 include grade1500/what_if.mk
+
+# Low-power revision of the 1.35 GHz slice
+include $(sort $(wildcard lowpower/*.mk))
