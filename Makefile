@@ -102,11 +102,34 @@ level_output = $(call level_build,$(1))/final.odb
 checked_netlist = $(call level_build,$(1))/final.v
 
 # Sources of a layout stage
-# The stage script and the project's scripts that it sources, found by the stamp.
-layout_sources = --sources flow/$(or $(FLOW_$(1)),$(1))/$(2).tcl --sources tools/hooks/stage.tcl \
-                 $(FLOW_SDC_$(1)) $(wildcard constraints/$(1)/*.sdc) $(NEEDS_$(2)_$(1)) $(GRADE_SETTINGS_$(1))
-NEEDS_floorplan_slice = $(BUILD)/engine/views.stamp
-NEEDS_place_slice = $(BUILD)/engine/scan_chains.txt
+# The stamp follows the hooks into the stage script and every script that the run sources,
+# with the paths that a setting chooses taken from the stage's environment, and the flow
+# constraints into the files that they source.
+layout_sources = $(addprefix --sources ,$(sort $(wildcard tools/hooks/*.tcl)) $(FLOW_SDC_$(1))) \
+                 $(wildcard constraints/$(1)/*.sdc) $(NEEDS_$(2)_$(1))
+
+# Environment of a layout stage, as the layout macro sets it
+# $(1) level, $(2) stage, $(3) more settings
+stage_environment = BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(FLOW_SDC_$(1)) PLATFORM_DIR=$(PLATFORM) \
+  FLOW_STAGE=$(2) FLOW_STAGE_SCRIPT=flow/$(or $(FLOW_$(1)),$(1))/$(2).tcl $(3)
+
+# Engine files that a slice's stages read
+# $(1) engine level, $(2) stage. Every stage reads the engine's views, placement its chains
+# and the finish its layout, which goes into the slice's GDS.
+engine_needs = $(BUILD)/$(1)/views.stamp $(if $(filter place,$(2)),$(BUILD)/$(1)/scan_chains.txt) \
+  $(if $(filter finish,$(2)),$(BUILD)/$(1)/final.gds)
+$(foreach stage,$(STAGES_slice),$(eval NEEDS_$(stage)_slice := $(call engine_needs,engine,$(stage))))
+
+# Stamp of a layout step
+# $(1) stamp, $(2) environment of the step, $(3) command text, $(4) inputs. Each stamp is listed
+# with its arguments, so that the stamp cases can run it on a copy of the tree.
+define stamp_rule
+LAYOUT_STAMPS += $(1)
+STAMP_ENVIRONMENT_$(1) := $(2)
+STAMP_ARGUMENTS_$(1) := --command '$(strip $(3) $(2))' $(4)
+$(1): FORCE
+	@env $$(STAMP_ENVIRONMENT_$(1)) $(PYTHON) scripts/stamp.py $$@ $$(STAMP_ARGUMENTS_$(1))
+endef
 
 # Settings of a level's stages
 # The slice takes the engine's views and layout from the same build folder.
@@ -169,8 +192,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 
 # Layout
 define layout_stage
-$(BUILD)/$(1)/$(2).stamp: $(call stage_input,$(1),$(2)) $(NEEDS_$(2)_$(1)) FORCE
-	@$(PYTHON) scripts/stamp.py $$@ --command 'threads $(THREADS)' $(call stage_input,$(1),$(2)) $(call layout_sources,$(1),$(2))
+$(BUILD)/$(1)/$(2).stamp: $(call stage_input,$(1),$(2)) $(NEEDS_$(2)_$(1))
+$(call stamp_rule,$(BUILD)/$(1)/$(2).stamp,$(call stage_environment,$(1),$(2),$(STAGE_SETTINGS_$(1))),threads $(THREADS),\
+  $(call stage_input,$(1),$(2)) $(call layout_sources,$(1),$(2)))
 
 $(BUILD)/$(1)/$(OUTPUT_$(2)): $(BUILD)/$(1)/$(2).stamp
 	@echo "layout: $(TOP_$(1)) $(2)"
@@ -183,6 +207,7 @@ endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call layout_stage,$(level),$(stage)))))
 
 $(BUILD)/engine/scan_chains.txt: $(BUILD)/engine/placed.odb ;
+$(BUILD)/engine/final.gds $(BUILD)/engine/final.spef: $(BUILD)/engine/final.odb ;
 $(BUILD)/engine/views/%: $(BUILD)/engine/views.stamp ;
 
 # Views of the hardened engine
@@ -191,9 +216,14 @@ $(BUILD)/engine/views/%: $(BUILD)/engine/views.stamp ;
 .PHONY: abstract-engine
 abstract-engine: $(BUILD)/engine/views.stamp
 
-$(BUILD)/engine/abstract.stamp: $(call last_output,engine) FORCE
-	@$(PYTHON) scripts/stamp.py $@ --command 'corners $(VIEW_CORNERS)' $< \
-	  $(call layout_sources,engine,abstract)
+# The stamp takes the parasitics beside the database, which the views read too.
+define views_stamp
+$(BUILD)/$(1)/abstract.stamp: $(call last_output,$(1)) $(BUILD)/$(1)/final.spef
+$(call stamp_rule,$(BUILD)/$(1)/abstract.stamp,$(call stage_environment,$(1),abstract,$(STAGE_SETTINGS_$(1)) ABSTRACT_SOURCE=$(call last_output,$(1))),\
+  corners $(VIEW_CORNERS),$(call last_output,$(1)) $(BUILD)/$(1)/final.spef $(call layout_sources,$(1),abstract))
+endef
+
+$(eval $(call views_stamp,engine))
 
 $(BUILD)/engine/views.stamp: $(BUILD)/engine/abstract.stamp
 	@$(foreach corner,$(VIEW_CORNERS),echo "layout: qlb_engine views $(corner)" && \
@@ -730,18 +760,22 @@ $(ECO1)/patch.tcl: $(ECO1)/patch.stamp
 # The ECO stage and its finish, on the released database
 ECO1_SETTINGS = $(STAGE_SETTINGS_slice) ECO_START_DIR=$(BUILD)/slice ECO_PATCH=$(ECO1)/patch.tcl
 
-$(ECO1)/eco.stamp: $(ECO1)/patch.tcl FORCE
-	@$(PYTHON) scripts/stamp.py $@ --command 'threads $(THREADS)' $(ECO1)/patch.tcl $(BUILD)/slice/final.odb \
-	  $(BUILD)/slice/final.spef $(BUILD)/slice/scan_chains.txt $(call layout_sources,eco1,eco) $(wildcard constraints/slice/*.sdc)
+NEEDS_eco_eco1 := $(call engine_needs,engine,eco)
+NEEDS_finish_eco1 := $(call engine_needs,engine,finish)
+
+$(ECO1)/eco.stamp: $(ECO1)/patch.tcl $(NEEDS_eco_eco1)
+$(eval $(call stamp_rule,$(ECO1)/eco.stamp,$(call stage_environment,eco1,eco,$(ECO1_SETTINGS)),threads $(THREADS),\
+  $(ECO1)/patch.tcl $(BUILD)/slice/final.odb $(BUILD)/slice/final.spef $(BUILD)/slice/scan_chains.txt \
+  $(call layout_sources,eco1,eco) $(wildcard constraints/slice/*.sdc)))
 
 $(ECO1)/eco.odb: $(ECO1)/eco.stamp
 	@echo "layout: qlb_slice eco1"
 	@$(call layout,eco1,eco,$(ECO1_SETTINGS),eco)
 	@cat $(ECO1)/reports/eco1.modes
 
-$(ECO1)/finish.stamp: $(ECO1)/eco.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ --command 'threads $(THREADS)' $(ECO1)/eco.odb $(call layout_sources,eco1,finish) \
-	  flow/slice/finish.tcl
+$(ECO1)/finish.stamp: $(ECO1)/eco.odb $(NEEDS_finish_eco1)
+$(eval $(call stamp_rule,$(ECO1)/finish.stamp,$(call stage_environment,eco1,finish,$(ECO1_SETTINGS)),threads $(THREADS),\
+  $(ECO1)/eco.odb $(call layout_sources,eco1,finish)))
 
 $(ECO1)/final.odb: $(ECO1)/finish.stamp
 	@echo "layout: qlb_slice eco1 finish"
@@ -841,10 +875,7 @@ DONT_USE_engine_1500 = $(DONT_USE_engine)
 DONT_USE_slice_1500 = $(DONT_USE_slice)
 STAGES_engine_1500 ?= floorplan place cts route eco finish
 STAGES_slice_1500 ?= floorplan place cts route eco finish
-NEEDS_floorplan_slice_1500 = $(BUILD)/engine_1500/views.stamp
-NEEDS_place_slice_1500 = $(BUILD)/engine_1500/scan_chains.txt
-GRADE_SETTINGS_engine_1500 := --sources flow/grade_1500.tcl
-GRADE_SETTINGS_slice_1500 := --sources flow/grade_1500.tcl
+$(foreach stage,$(STAGES_slice_1500),$(eval NEEDS_$(stage)_slice_1500 := $(call engine_needs,engine_1500,$(stage))))
 STAGE_SETTINGS_engine_1500 = FLOW_GRADE=1500
 STAGE_SETTINGS_slice_1500 = FLOW_GRADE=1500 ENGINE_VIEWS=$(BUILD)/engine_1500/views ENGINE_GDS=$(BUILD)/engine_1500/final.gds
 
@@ -862,15 +893,14 @@ $(addprefix synth-,$(GRADE_LEVELS)): synth-%: $(BUILD)/%/synth.v
 $(foreach level,$(GRADE_LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call layout_stage,$(level),$(stage)))))
 
 $(BUILD)/engine_1500/scan_chains.txt: $(BUILD)/engine_1500/placed.odb ;
+$(BUILD)/engine_1500/final.gds $(BUILD)/engine_1500/final.spef: $(BUILD)/engine_1500/final.odb ;
 $(BUILD)/engine_1500/views/%: $(BUILD)/engine_1500/views.stamp ;
 
 # Views of the grade's engine, one session a corner
 .PHONY: abstract-engine_1500
 abstract-engine_1500: $(BUILD)/engine_1500/views.stamp
 
-$(BUILD)/engine_1500/abstract.stamp: $(call last_output,engine_1500) FORCE
-	@$(PYTHON) scripts/stamp.py $@ --command 'corners $(VIEW_CORNERS)' $< \
-	  $(call layout_sources,engine_1500,abstract)
+$(eval $(call views_stamp,engine_1500))
 
 $(BUILD)/engine_1500/views.stamp: $(BUILD)/engine_1500/abstract.stamp
 	@$(foreach corner,$(VIEW_CORNERS),echo "layout: qlb_engine_1500 views $(corner)" && \
