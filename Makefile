@@ -990,4 +990,4 @@ include grade1500/supply_pins.mk
 include grade1500/what_if.mk
 
 # Low-power revision of the 1.35 GHz slice
-include $(sort $(wildcard lowpower/*.mk))
+include lowpower/sources.mk $(filter-out lowpower/sources.mk,$(sort $(wildcard lowpower/*.mk)))
