@@ -145,8 +145,17 @@ set pin_table ""
 # Threshold voltage by slack, off unless a grade names it
 set slvt_by_slack {}
 
+# Memory clocks, each on the register tree unless a revision gates them
+set memory_clock_gates 0
+
 # Settings of a speed grade
 set flow_grade [env_or_default FLOW_GRADE ""]
 if {$flow_grade ne ""} {
   source $flow_dir/grade_$flow_grade.tcl
+}
+
+# Settings of a revision
+set flow_revision [env_or_default FLOW_REVISION ""]
+if {$flow_revision ne ""} {
+  source $flow_dir/revision_$flow_revision.tcl
 }

@@ -28,15 +28,27 @@ foreach port [concat [all_inputs] [all_outputs]] {
 
 # Take the SRAM clock pins off clk
 # The tree builder would give the macros a tree of their own, clocked well before the
-# registers, so they are hung on the register tree once it stands.
+# registers, so they are hung on the register tree once it stands. Where each memory has a
+# clock gate of its own, the gate's clock pin is taken off instead.
 set srams {}
+set memory_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  if {$memory_clock_gates} {
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName] is clocked by [$gate getName], not by a clock gate"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend memory_gates [list [$gate getName] [$inst getName]]
+  } else {
     [$inst findITerm clk] disconnect
     lappend srams [$inst getName]
   }
 }
-puts "Took [llength $srams] SRAM clock pins off the clock"
+puts "Took [llength $srams] SRAM clock pins and [llength $memory_gates] memory clock gates off the clock"
 
 # Build the clk and tck trees from LVT buffers
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -91,6 +103,38 @@ foreach name $srams {
   puts [format "%s: fed from %s beside leaf %s, %.1f um away" $name [$feed getName] $leaf_name \
     [ord::dbu_to_microns $distance]]
   incr sram_index
+}
+
+# Hang each memory's clock gate on the register tree
+# The gate stands in for the SRAM's own clock buffer: it is fed from the net of the nearest
+# leaf buffer and moved beside the memory's clock pin.
+foreach pair $memory_gates {
+  lassign $pair gate_name sram_name
+  set gate [$block findInst $gate_name]
+  set sram [$block findInst $sram_name]
+  set box [[$sram findITerm clk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sram_box [$sram getBBox]
+  if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set gate_x [expr {[$sram_box xMin] - 2000}]
+  } else {
+    set gate_x [expr {[$sram_box xMax] + 1000}]
+  }
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_name x y feed
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $feed $leaf_name]
+    }
+  }
+  lassign $best distance feed leaf_name
+  [$gate findITerm CLK] connect $feed
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "%s: fed from %s beside leaf %s, %.1f um away" $gate_name [$feed getName] $leaf_name \
+    [ord::dbu_to_microns $distance]]
 }
 detailed_placement
 

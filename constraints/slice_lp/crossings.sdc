@@ -1,0 +1,9 @@
+# Crossings between clk and tck
+
+# The BIST run bit is the only path from tck into clk, and it ends in the first stage of a two-flop synchronizer. Bound it to one clk cycle without clock latency, so that the stage keeps a whole cycle to resolve, and drop hold between the unrelated clocks.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# From clk into tck go the done flag, into its two-flop synchronizer, and the status words, which the TAP captures only while done is high and which stopped changing at least 256 cycles before done rose. One clk cycle bounds both, so the words arrive before done enters its synchronizer. Hold is dropped as above.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
