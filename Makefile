@@ -102,10 +102,9 @@ level_output = $(call level_build,$(1))/final.odb
 checked_netlist = $(call level_build,$(1))/final.v
 
 # Sources of a layout stage
-# The stamp follows the hooks into the stage script and every script that the run sources,
-# with the paths that a setting chooses taken from the stage's environment, and the flow
-# constraints into the files that they source.
-layout_sources = $(addprefix --sources ,$(sort $(wildcard tools/hooks/*.tcl)) $(FLOW_SDC_$(1))) \
+# The stamp follows the stage script, the hooks and the flow constraints into every script
+# that they source, with the paths that a setting chooses taken from the stage's environment.
+layout_sources = $(addprefix --sources ,flow/$(or $(FLOW_$(1)),$(1))/$(2).tcl $(sort $(wildcard tools/hooks/*.tcl)) $(FLOW_SDC_$(1))) \
                  $(wildcard constraints/$(1)/*.sdc) $(NEEDS_$(2)_$(1))
 
 # Environment of a layout stage, as the layout macro sets it
@@ -139,7 +138,7 @@ STAGE_SETTINGS_slice = ENGINE_VIEWS=$(BUILD)/engine/views ENGINE_GDS=$(BUILD)/en
 FORCE:
 
 help:
-	@echo "Targets: tools model bench synth-engine synth-slice"
+	@echo "Targets: tools model bench synth-engine synth-slice stamp-cases"
 	@echo "         floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL eco-LEVEL finish-LEVEL abstract-engine"
 	@echo "         layout early check-floorplan equivalence cells own-checks flat-timing ci signoff release handoff handoff-pins handoff-cases pictures"
 	@echo "         mutant-proofs mutant-proofs-open"
@@ -584,17 +583,31 @@ handoff-pins:
 	$(PYTHON) scripts/handoff_pin_table.py --lef $(HANDOFF)/slice/qlb_slice.lef --sources $(SLICE_BUILD)/power_sources.toml \
 	  --run "$(HANDOFF_PINS_RUN)" -o doc/integration_pins.rst
 
+# Planted changes against the layout stamps
+# A copy of the tree takes one change at a time, and each layout stamp must go stale exactly
+# when its stage reads the changed file (tests/cases/stamps/planted.txt). Set STAMP_SCRIPT to
+# run another stamp script on the copy.
+STAMP_SCRIPT ?=
+
+.PHONY: stamp-cases stamp-list
+stamp-cases:
+	@$(PYTHON) tests/cases/stamps/planted_change.py --scratch $(BUILD)/stamp_cases --cases tests/cases/stamps/planted.txt \
+	  $(if $(STAMP_SCRIPT),--stamp-script $(abspath $(STAMP_SCRIPT)))
+
+stamp-list:
+	@$(foreach stamp,$(LAYOUT_STAMPS),printf '%s\t%s\t%s\n' '$(stamp)' '$(STAMP_ENVIRONMENT_$(stamp))' "$(STAMP_ARGUMENTS_$(stamp))";) true
+
 # Whole layout of both levels
 .PHONY: layout
 layout: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(level)))
 
 # Continuous integration
-# Every step runs even after one fails, so that a run reports all that fails. The benches and
-# mutant proofs of both source trees run beside the layout, and once the ECO's database is
+# Every step runs even after one fails, so that a run reports all that fails. The stamp cases,
+# benches and mutant proofs of both source trees run beside the layout, and once the ECO's database is
 # written its checks run in two groups side by side. The 1.50 GHz grade is a group of its own
 # beside them, with its bench and lock-step simulation first and then its layout and
 # equivalence. Each step keeps its own log.
-CI_BENCH := bench mutant-proofs
+CI_BENCH := stamp-cases bench mutant-proofs
 CI_BENCH_ECO1 := bench-eco1 mutant-proofs-eco1
 CI_LAYOUT := synth layout eco1 release-1.1-layout
 CI_CHECKS := flow-slack early check-floorplan cells equivalence
