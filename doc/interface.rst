@@ -5,7 +5,7 @@ The slice takes one parsed packet header at a time from the parser and returns o
 
 This document specifies everything that you can see at the ports and registers of `qlb_slice`. It is written so that a testbench can be built from it alone. The internal pipeline is described in the design plan.
 
-This is revision 1.2. The slice comes in two speed grades, 1.35 GHz and 1.50 GHz, with the function of revision 1.1 cycle for cycle, the same ports and the same budgets in picoseconds. The grades differ only in the clock period and in the IDCODE version field, which is 1 for the 1.35 GHz grade and 2 for the 1.50 GHz grade. Revision 1.1 differs from revision 1.0 in two places: a HOST decision carries the reason of the failed server-ID check in its backend field, and the IDCODE version field is 1. Section Revisions lists each change with the behaviour before it.
+This is revision 1.3. The slice comes in two speed grades, 1.35 GHz and 1.50 GHz, with the function of revision 1.1 cycle for cycle, the same ports and the same budgets in picoseconds. The grades differ only in the clock period and in the IDCODE version field, which is 1 for the 1.35 GHz grade of revision 1.1 and 2 for the 1.50 GHz grade. Revision 1.3 is a low-power implementation of the 1.35 GHz grade. It has the function of revision 1.1 cycle for cycle at the same clock, with the same ports and budgets, and its registers differ from revision 1.1's only in the IDCODE version field, which is 3. Revision 1.1 differs from revision 1.0 in two places: a HOST decision carries the reason of the failed server-ID check in its backend field, and the IDCODE version field is 1. Section Revisions lists each change with the behaviour before it.
 
 Ports
 -----
@@ -390,7 +390,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The inst
      - Length
    * - 4'b0001
      - IDCODE
-     - Device identification, 32'h1001_0001 in the 1.35 GHz grade and 32'h2001_0001 in the 1.50 GHz grade (revision 1.0: 32'h0001_0001)
+     - Device identification, 32'h1001_0001 in the 1.35 GHz grade of revision 1.1, 32'h2001_0001 in the 1.50 GHz grade and 32'h3001_0001 in revision 1.3 (revision 1.0: 32'h0001_0001)
      - 32
    * - 4'b1000
      - BIST_CTRL
@@ -409,7 +409,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The inst
      - Bypass, captures 0
      - 1
 
-IDCODE is selected in Test-Logic-Reset. The IDCODE's version field (bits 31:28) is 4'h2 for the 1.50 GHz grade, 4'h1 for the 1.35 GHz grade and revision 1.1, and was 4'h0 for revision 1.0. Each of these has its own scan chain definition, so a tester reads the version before it picks the definition. The manufacturer field (bits 11:1) is 0 and is set at chip integration.
+IDCODE is selected in Test-Logic-Reset. The IDCODE's version field (bits 31:28) is 4'h3 for revision 1.3, 4'h2 for the 1.50 GHz grade, 4'h1 for the 1.35 GHz grade of revision 1.1, and was 4'h0 for revision 1.0. Each of these has its own scan chain definition, so a tester reads the version before it picks the definition. The manufacturer field (bits 11:1) is 0 and is set at chip integration.
 
 BIST_CTRL captures the current run bit and loads it in Update-DR.
 
@@ -508,3 +508,5 @@ Revisions
      - The backend of a HOST decision carries the reason of the failed server-ID check in bits 1:0 (section Decision). In 1.0 it is 0. The IDCODE is 32'h1001_0001, with version 4'h1 (section Test access port). In 1.0 it is 32'h0001_0001. Ports, path codes, the lookup rate, the latency, ordering, configuration, migrations, BIST and scan access are as in 1.0.
    * - 1.2
      - A second speed grade runs ``clk`` at 666.6 ps (1.50 GHz). Its IDCODE is 32'h2001_0001, with version 4'h2, because its scan chains differ. Every port, register, budget and cycle count is that of revision 1.1, which the 1.35 GHz grade keeps unchanged, IDCODE included.
+   * - 1.3
+     - A low-power implementation of the 1.35 GHz grade gates the clock of each memory with the memory's enable (design plan, section Low power 1350). It has the function of revision 1.1 cycle for cycle at 740.7 ps. Its IDCODE is 32'h3001_0001, with version 4'h3, because its scan chains differ. Every port, budget and cycle count, and every register but the IDCODE, is that of revision 1.1. The 1.35 GHz grade of revision 1.1 and the 1.50 GHz grade are unchanged, IDCODE included.

@@ -281,3 +281,90 @@ Floorplan and grid
 ~~~~~~~~~~~~~~~~~~
 
 The die, core, signal pins, pin order, M9 straps and bumps are release 1.1's. Inside, the engine rows stand 12.96 um apart instead of 10.80 um, because the channel between them carries the lower row's server IDs and the upper row's scan pins, and the engines stand 0.486 um further west, so that no two server-ID pins under one M5 strap knot at an engine's north edge. The M6 and M8 pairs are 5.0 um apart instead of 6.25 um, with M8 straps of 1.48 um, because the wide-metal rule wants 1.0 um beside a strap of 1.0 um or more. The M5 straps already run in the memory array's channels every 2.25 um. M7 stays free of power.
+
+Low power 1350
+--------------
+
+Release 1.3 (level ``qlb_slice_lp``, interface specification revision 1.3) is a low-power implementation of the 1.35 GHz slice. It keeps release 1.1's function cycle for cycle, its clock of 740.7 ps and every target of the specification, in the same outline with the same signal and supply pins, so a chip floorplan takes it in place of release 1.1. The engine is release 1.0's ``qlb_engine``, unchanged. The goal is a sign-off power (``power_mw``) of at most 110 mW on the workload. The only change at the ports and registers is the IDCODE, 32'h3001_0001 with version 4'h3, because the scan chains differ (interface specification, section Revisions).
+
+Memory power
+~~~~~~~~~~~~
+
+Release 1.1 draws 140.4 mW on the workload at TT in the power comparison, and 90.5 mW of that is the memories'. The memory's timing view charges 1.345 pJ on each edge of its clock pin whether the memory is enabled or not, which comes to 87.2 mW on the 24 memories' clock pins, beside 3.1 mW of leakage. Only 7.7% of the workload's memory cycles are enabled. Sign-off's power for release 1.1 is 176.5 mW, because it adds 1.5 mW per memory and counts each engine at the power of its own sign-off run. With each memory's clock gated by its enable, the workload comes to about 97 mW in sign-off's terms, an estimate before layout.
+
+Note that this saving is what the memory's model charges for a clock edge. A real memory draws less clock power while it is disabled than the model charges, so the real saving is smaller, and the integration notes of the revision say so.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each of the 24 memories takes its clock through a clock gate of its own, ``g_sram[i].u_wrap.u_ram_clock_gate``, a ``qlb_clock_gate`` (``ICGx2_ASAP7_75t_L``) in the wrapper. Its enable is ``ram_ce``, the net that drives the memory's ``ce_in``, which is the functional enable or, when the wrapper's select is set, the BIST enable. Its test enable is ``scan_en``, as on the existing clock gates. The gate's latch follows the enable while ``clk`` is low, so the edge that ends a cycle with ``ram_ce`` high reaches the memory, and the first access after the enable rises is made at the same edge as in release 1.1. The wrapper's flops stay on ``clk``. The read-data register loads only after a read and holds its value between reads as before, so a stopped memory clock changes nothing at the ports.
+
+In the clock tree, the memories hang on the register tree as in release 1.1, with the gate in place of the memory's own clock buffer. Each gate's clock pin is taken off ``clk`` before the tree is built. Once the tree stands, the gate is fed from the net that drives the nearest leaf buffer and placed beside the memory's clock pin. The tree stage stops if a memory is clocked by anything but a clock gate.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's enable must arrive one gate delay and the gate's setup earlier than ``ce_in`` needs it. The server-table enables are the late ones. They come from the engines' done and server ID through the engine select, behind hold buffers, and in release 1.1's routed layout the eight server-table ``ce_in`` paths have 73 to 130 ps of setup slack at SS. The affinity memories' paths have 130 to 245 ps. The server-table enables cannot be formed a stage earlier without changing the engine, which the revision keeps.
+
+Every gate's clock-gating check must close at SS in every mode. Where a gate's check does not close, its enable may be a superset of ``ce_in`` formed a cycle ahead in the top, for example the four banks of an engine's slot opened from a flag for the cycle in which the engine finishes, 24 cycles after its start. ``ce_in`` stays exact, so the memory is accessed in the same cycles as before and is only clocked in a few more. The clock-gating checks of the first layout decide which gates, if any, take such an enable.
+
+Further cuts
+~~~~~~~~~~~~
+
+The revision keeps only the cuts that the power comparison shows. The first is the memory clock gating above. The others are chosen from the breakdown of release 1.1's power by group (run record of release 1.1's power breakdown): enables on registers that load in every cycle, operands held steady where their result is not used, downsizing, and the threshold voltage of cells with slack to spare. A cut is kept only where the power comparison of the layout with it against the layout without it shows a saving on the workload at TT, with the lock-step simulation passing and every timing target met. The revision's run record lists each cut kept with the saving that its comparison showed.
+
+Drop basis
+~~~~~~~~~~
+
+With the memory clocks gated, the BIST run becomes the greater power, because it enables all 24 memories in every cycle of the march. It comes to about 175 mW in sign-off's terms, against about 97 mW on the workload, both estimates before layout. Release 1.1's grid (the M9 straps, the bumps and the grid inside) passes at 176.5 mW and stays as it is. At 175 mW its worst drop of 1.70% scales to about 1.69%.
+
+The one layout is signed off in two configurations, both frozen to the ports, pins, pin order and outline of release 1.1's final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Power activity
+     - Signs off
+   * - ``qlb_slice_lp``
+     - the workload
+     - every check, with ``power_mw`` at most 110 mW
+   * - ``qlb_slice_lp_bist``
+     - the bench's BIST run in the ``mbist`` mode, from ``bist_march_start_ns`` to ``bist_march_end_ns``
+     - every check but the power goal, with the static drop (2.0% limit) at the BIST run's power
+
+The bench prints the two march times as figures. ``make supply-pins-lp`` compares the supply pins of the revision's abstract with release 1.1's hand-off abstract.
+
+Test
+~~~~
+
+The memories are not on the scan chains. In shift, ``scan_en`` holds every memory's gate open, as it does the registers' gates. In capture, ``scan_en`` is low and the gates follow ``ram_ce`` like every other gate, so their clock-gating checks are timed in the ``capture`` mode as in the other modes at speed. The chains and lockup latches follow the release's rule. Placement stitches them again, 24 chains within two flops, so their definition differs from release 1.1's. Memory BIST at speed, capture at speed and the TAP run as in release 1.1.
+
+Verification
+~~~~~~~~~~~~
+
+The revision's bench is the locked bench with ``lowpower/02_idcode_bench.patch``, which changes the expected IDCODE and prints the march times. The lock-step simulation (``make lockstep-lp``) runs release 1.1's patched RTL, with the revision's IDCODE, beside the revision's RTL under every bench run and compares every output in every cycle. ``make lockstep-lp-case`` plants a one-cycle delay on ``dec_valid`` and must fail.
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+The revision is built from release 1.1's sources, with change 1's patches in ``eco/``, and its own patches in ``lowpower/``, which ``make lowpower-sources`` applies in that order to a copy in the build folder. The released sources are untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``01_idcode_rtl.patch``
+     - IDCODE 32'h3001_0001
+   * - ``02_idcode_bench.patch``
+     - the bench's expected IDCODE, and the figures ``bist_march_start_ns`` and ``bist_march_end_ns``
+   * - ``10_memory_clock_gates.patch``
+     - the clock gate before each memory, with ``scan_en`` brought into the wrapper
+
+The layout uses the release flow's stage scripts, release 1.1's constraints (``constraints/slice_lp``) and the settings of ``flow/revision_lp.tcl``. Every flow change for the revision is a setting whose default keeps the released behaviour: ``memory_clock_gates`` (0 by default) hangs the memory gates on the tree, and ``pin_table`` (empty by default) puts every signal pin where release 1.1's final layout has it. Because the revision shares its stage scripts with the released layouts, each stage's stamp follows every script that the stage reads. The 1.50 GHz grade's layouts get checksums from a clean rebuild, CI compares the checksums of every earlier layout that it builds, and the release run stops on a difference.
+
+Release
+~~~~~~~
+
+``make signoff-lp`` builds the copy and the layout, checks equivalence and the cell mix, signs off both configurations, and runs the own checks, flow slack, flat timing, the power comparison, the hand-off package (``build/handoff_lp``) and the supply-pin comparison. The slice's levels check and its power read the engine's sign-off report, so ``make signoff-lp`` signs off ``qlb_engine`` first when the engine's record is missing. ``make release-lp`` applies the release bars to both configurations. The release run starts from a clean checkout and signs off ``qlb_engine`` first, with its release bars, and then both configurations.
