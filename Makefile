@@ -84,6 +84,8 @@ before_list = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call be
 stage_input = $(if $(filter synth,$(call previous,$(1),$(2))),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(OUTPUT_$(call previous,$(1),$(2))))
 last_netlist = $(BUILD)/$(1)/$(or $(lastword $(foreach stage,$(STAGES_$(1)),$(NETLIST_$(stage)))),synth.v)
 last_output = $(if $(STAGES_$(1)),$(BUILD)/$(1)/$(OUTPUT_$(lastword $(STAGES_$(1)))),$(BUILD)/$(1)/synth.v)
+# The ECO stage reads the route stage's parasitics beside its database.
+ALSO_READ_eco := routed.spef
 
 # The slice build that the own checks, flat timing, power and the hand-off read
 # By default it is the release 1.0 build. The ECO's targets point these at the ECO's build,
@@ -191,9 +193,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 
 # Layout
 define layout_stage
-$(BUILD)/$(1)/$(2).stamp: $(call stage_input,$(1),$(2)) $(NEEDS_$(2)_$(1))
+$(BUILD)/$(1)/$(2).stamp: $(call stage_input,$(1),$(2)) $(addprefix $(BUILD)/$(1)/,$(ALSO_READ_$(2))) $(NEEDS_$(2)_$(1))
 $(call stamp_rule,$(BUILD)/$(1)/$(2).stamp,$(call stage_environment,$(1),$(2),$(STAGE_SETTINGS_$(1))),threads $(THREADS),\
-  $(call stage_input,$(1),$(2)) $(call layout_sources,$(1),$(2)))
+  $(call stage_input,$(1),$(2)) $(addprefix $(BUILD)/$(1)/,$(ALSO_READ_$(2))) $(call layout_sources,$(1),$(2)))
 
 $(BUILD)/$(1)/$(OUTPUT_$(2)): $(BUILD)/$(1)/$(2).stamp
 	@echo "layout: $(TOP_$(1)) $(2)"
@@ -204,6 +206,7 @@ $(2)-$(1): $(BUILD)/$(1)/$(OUTPUT_$(2))
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call layout_stage,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/routed.spef: $(BUILD)/$(level)/routed.odb ;))
 
 $(BUILD)/engine/scan_chains.txt: $(BUILD)/engine/placed.odb ;
 $(BUILD)/engine/final.gds $(BUILD)/engine/final.spef: $(BUILD)/engine/final.odb ;
@@ -904,6 +907,7 @@ $(addprefix synth-,$(GRADE_LEVELS)): synth-%: $(BUILD)/%/synth.v
 	@$(PYTHON) scripts/cell_mix.py $<
 
 $(foreach level,$(GRADE_LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call layout_stage,$(level),$(stage)))))
+$(foreach level,$(GRADE_LEVELS),$(eval $(BUILD)/$(level)/routed.spef: $(BUILD)/$(level)/routed.odb ;))
 
 $(BUILD)/engine_1500/scan_chains.txt: $(BUILD)/engine_1500/placed.odb ;
 $(BUILD)/engine_1500/final.gds $(BUILD)/engine_1500/final.spef: $(BUILD)/engine_1500/final.odb ;
