@@ -115,9 +115,10 @@ stage_environment = BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(
   FLOW_STAGE=$(2) FLOW_STAGE_SCRIPT=flow/$(or $(FLOW_$(1)),$(1))/$(2).tcl $(3)
 
 # Engine files that a slice's stages read
-# $(1) engine level, $(2) stage. Every stage reads the engine's views, placement its chains
-# and the finish its layout, which goes into the slice's GDS.
-engine_needs = $(BUILD)/$(1)/views.stamp $(if $(filter place,$(2)),$(BUILD)/$(1)/scan_chains.txt) \
+# $(1) engine level, $(2) stage. Every stage reads the engine's views and netlist (whose cells
+# the grade's SLVT report counts), placement its chains and the finish its layout, which goes
+# into the slice's GDS.
+engine_needs = $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/final.v $(if $(filter place,$(2)),$(BUILD)/$(1)/scan_chains.txt) \
   $(if $(filter finish,$(2)),$(BUILD)/$(1)/final.gds)
 $(foreach stage,$(STAGES_slice),$(eval NEEDS_$(stage)_slice := $(call engine_needs,engine,$(stage))))
 
@@ -209,7 +210,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call layou
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/routed.spef: $(BUILD)/$(level)/routed.odb ;))
 
 $(BUILD)/engine/scan_chains.txt: $(BUILD)/engine/placed.odb ;
-$(BUILD)/engine/final.gds $(BUILD)/engine/final.spef: $(BUILD)/engine/final.odb ;
+$(BUILD)/engine/final.gds $(BUILD)/engine/final.spef $(BUILD)/engine/final.v: $(BUILD)/engine/final.odb ;
 $(BUILD)/engine/views/%: $(BUILD)/engine/views.stamp ;
 
 # Views of the hardened engine
@@ -910,7 +911,7 @@ $(foreach level,$(GRADE_LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call
 $(foreach level,$(GRADE_LEVELS),$(eval $(BUILD)/$(level)/routed.spef: $(BUILD)/$(level)/routed.odb ;))
 
 $(BUILD)/engine_1500/scan_chains.txt: $(BUILD)/engine_1500/placed.odb ;
-$(BUILD)/engine_1500/final.gds $(BUILD)/engine_1500/final.spef: $(BUILD)/engine_1500/final.odb ;
+$(BUILD)/engine_1500/final.gds $(BUILD)/engine_1500/final.spef $(BUILD)/engine_1500/final.v: $(BUILD)/engine_1500/final.odb ;
 $(BUILD)/engine_1500/views/%: $(BUILD)/engine_1500/views.stamp ;
 
 # Views of the grade's engine, one session a corner
