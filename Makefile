@@ -609,15 +609,15 @@ layout: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(
 # Every step runs even after one fails, so that a run reports all that fails. The stamp cases,
 # benches and mutant proofs of both source trees run beside the layout, and once the ECO's database is
 # written its checks run in two groups side by side. The 1.50 GHz grade is a group of its own
-# beside them, with its bench and lock-step simulation first and then its layout and
-# equivalence. Each step keeps its own log.
+# beside them, with its bench and lock-step simulation first and then its layout, checksums
+# and equivalence. Each step keeps its own log.
 CI_BENCH := stamp-cases bench mutant-proofs
 CI_BENCH_ECO1 := bench-eco1 mutant-proofs-eco1
 CI_LAYOUT := synth layout eco1 release-1.1-layout
 CI_CHECKS := flow-slack early check-floorplan cells equivalence
 CI_CHECKS_ECO1 := equivalence-eco1 own-checks own-checks-cases
 CI_GRADE := grade-constraints grade-constraints-cases what-if-1500-cases supply-pins-cases lockstep-1500-case \
-  bench-1500 lockstep-1500 synth-1500 layout-1500 equivalence-1500 mutant-proofs-1500
+  bench-1500 lockstep-1500 synth-1500 layout-1500 release-1.2-layout equivalence-1500 mutant-proofs-1500
 CI_STEPS := $(CI_BENCH) $(CI_BENCH_ECO1) $(CI_LAYOUT) $(CI_CHECKS) $(CI_CHECKS_ECO1) $(CI_GRADE)
 CI_DIR := $(BUILD)/ci
 
@@ -929,6 +929,13 @@ $(BUILD)/engine_1500/views.stamp: $(BUILD)/engine_1500/abstract.stamp
 layout-1500: layout-engine_1500 layout-slice_1500
 layout-engine_1500: $(call last_output,engine_1500) $(BUILD)/engine_1500/views.stamp
 layout-slice_1500: $(call last_output,slice_1500)
+
+# Release 1.2 layout of the grade
+# The grade's layouts repeat exactly, so they must have the checksums of the clean build
+# whose chains and picture are the release's (runs/release_1_2_checksums.rst).
+.PHONY: release-1.2-layout
+release-1.2-layout: $(call last_output,engine_1500) $(call last_output,slice_1500)
+	@sha256sum -c --quiet grade1500/release_1_2.sha256 && echo "release 1.2: the grade's layouts have the release build's checksums"
 
 $(foreach level,$(GRADE_LEVELS),$(eval $(call equivalence_rules,$(level))))
 .PHONY: equivalence-1500

@@ -1,0 +1,102 @@
+Checksums of release 1.2's grade
+================================
+
+This record gives the grade's layout its checksums, ``grade1500/release_1_2.sha256``, which ``make release-1.2-layout`` checks as ``make release-1.0-layout`` and ``make release-1.1-layout`` check theirs. You cannot compare them with the release 1.2 run directly: that run's build folder and its hand-off manifest were not kept, so no checksum of its GDS or DEF survives. Three things of that run do survive, and the rebuild below was held against all three.
+
+Sources of the checksums
+------------------------
+
+The checksums come from CI's clean build of commit d1ce33c. Its layout inputs are those of the release commit 2b014ec, since ``git diff d1ce33c 2b014ec`` changes only two prerequisites of the grade's sign-off targets in the ``Makefile``. Its scan chain file of the grade's slice equals ``doc/scan/qlb_slice_1500_chains.txt``, which was taken from the release run. The picture ``doc/images/qlb_slice_1500.png`` was drawn from the release run's layout by ``make pictures-1500``.
+
+The rebuild
+-----------
+
+A clone of commit 7d5466d, the first with the new stamps, with an empty build folder, ran ``make synth layout eco1 release-1.1-layout layout-1500 THREADS=4`` on 2026-12-24 from 14:58 to 15:22 UTC (24 minutes, beside other jobs on the machine). It rebuilt every layout: release 1.0's engine and slice, the ECO of release 1.1, and both levels of the grade. From its console:
+
+.. code-block:: text
+
+   release 1.0: both layouts have the release run's checksums
+   release 1.1: the ECO's layout has the release run's checksums
+
+``make pictures-1500`` then drew the grade's slice in 35 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - CI build of d1ce33c
+     - Rebuild at 7d5466d
+     - Release 1.2 run
+   * - ``engine_1500/final.def``
+     - e74873f9...
+     - e74873f9...
+     - not kept
+   * - ``engine_1500/final.gds``
+     - 5eaa7c7a...
+     - 5eaa7c7a...
+     - not kept
+   * - ``slice_1500/final.def``
+     - 7cae5073...
+     - 7cae5073...
+     - not kept
+   * - ``slice_1500/final.gds``
+     - 4dbca992...
+     - 4dbca992...
+     - not kept
+   * - ``slice_1500/scan_chains.txt``
+     - equal to the committed file
+     - equal to the committed file
+     - ``doc/scan/qlb_slice_1500_chains.txt``
+   * - ``pictures_1500/qlb_slice.png``
+     - not drawn
+     - byte for byte the committed picture (840a8a8d...)
+     - ``doc/images/qlb_slice_1500.png``
+   * - release 1.0 and 1.1 layouts
+     - the release runs' checksums
+     - the release runs' checksums
+     - the release runs' checksums
+
+The rebuild and CI's build agree on all four files, and the rebuild's chain file and picture are those of the release run. A different slice layout would have moved its chains or its picture, so the checksums above are taken as the release's. ``make release-1.2-layout`` was seen to fail once, with a line added to a copy of the slice's ``final.def``:
+
+.. code-block:: text
+
+   build/slice_1500/final.def: FAILED
+   sha256sum: WARNING: 1 computed checksum did NOT match
+
+What the stamps missed
+----------------------
+
+The release 1.2 run found the grade's slice layout from a clean build different from the working tree's earlier build, and named stamps that did not follow ``flow/common`` as the likely cause. The stamps of the grade's stages did list ``flow/common``: CI's build of d1ce33c shows ``cts_common.tcl``, ``reports.tcl`` and ``route_common.tcl`` in ``slice_1500/route.stamp``, for instance. What they missed lay elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Stages that read it
+     - Release 1.2's stamps
+   * - ``flow/settings.tcl``, ``flow/common/*``, ``clock_report.tcl``, ``merge_gds.py``
+     - the ECO's finish, through ``flow/slice/finish.tcl``
+     - missing: the stamp named ``flow/slice/finish.tcl`` as a plain input and did not follow it (``eco1/finish.stamp`` lists five files)
+   * - the files that ``flow.sdc`` sources
+     - every stage
+     - missing where no other rule named the level's constraints, as in the ECO's finish
+   * - a script that a setting chooses (``flow/grade_1500.tcl``)
+     - the grade's stages
+     - skipped by the stamp, named by hand in the grade's rules
+   * - the engine's views
+     - every slice stage
+     - in the floorplan's stamp alone
+   * - the engine's GDS and netlist
+     - the slice's finish, and the grade's SLVT report
+     - missing
+   * - ``routed.spef``
+     - the ECO stage
+     - missing
+
+The last four were found by holding each stage's stamp of the rebuild against the router's run record of that stage, which lists every file the stage read. Only the kit's extraction rules then stay out of the stamps, like its LEF and Liberty files. A stale engine view or GDS behind the slice's placement or finish could give a slice layout that no clean build repeats. The working tree's build of the grade was not kept either, so which input stood stale there was not traced.
+
+Not checked
+-----------
+
+* The release run's own checksums of the GDS and DEF files, which were not kept.
+* The rebuild ran at 7d5466d. The later commits add the route's parasitics and the engine's netlist to the stamps, and change no input of a layout.
