@@ -145,6 +145,7 @@ help:
 	@echo "         floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL eco-LEVEL finish-LEVEL abstract-engine"
 	@echo "         layout early check-floorplan equivalence cells own-checks flat-timing ci signoff release handoff handoff-pins handoff-cases pictures"
 	@echo "         mutant-proofs mutant-proofs-open"
+	@echo "         signoff-CONFIGURATION [ONLY=CHECKS] prerequisites-CONFIGURATION prerequisites prerequisites-case"
 
 # Tool versions
 .PHONY: tools
@@ -607,10 +608,13 @@ layout: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(
 
 # Continuous integration
 # Every step runs even after one fails, so that a run reports all that fails. The stamp cases,
-# benches and mutant proofs of both source trees run beside the layout, and once the ECO's database is
-# written its checks run in two groups side by side. The 1.50 GHz grade is a group of its own
-# beside them, with its bench and lock-step simulation first and then its layout, checksums
-# and equivalence. Each step keeps its own log.
+# benches and mutant proofs of both source trees run beside the layout, and once the ECO's
+# database is written its checks run in two groups side by side. The 1.50 GHz grade is a group
+# of its own beside them, with its bench and lock-step simulation first and then its layout,
+# checksums and equivalence. The sign-off prerequisites of every configuration, each in a copy
+# with an empty build folder, run in two groups at a lower priority, since they build their
+# own layouts: the grade's slice, which needs every layout, alone, and the others in turn.
+# Each step keeps its own log.
 CI_BENCH := stamp-cases bench mutant-proofs
 CI_BENCH_ECO1 := bench-eco1 mutant-proofs-eco1
 CI_LAYOUT := synth layout eco1 release-1.1-layout
@@ -618,11 +622,15 @@ CI_CHECKS := flow-slack early check-floorplan cells equivalence
 CI_CHECKS_ECO1 := equivalence-eco1 own-checks own-checks-cases
 CI_GRADE := grade-constraints grade-constraints-cases what-if-1500-cases supply-pins-cases lockstep-1500-case \
   bench-1500 lockstep-1500 synth-1500 layout-1500 release-1.2-layout equivalence-1500 mutant-proofs-1500
-CI_STEPS := $(CI_BENCH) $(CI_BENCH_ECO1) $(CI_LAYOUT) $(CI_CHECKS) $(CI_CHECKS_ECO1) $(CI_GRADE)
+CI_PREREQUISITES_GRADE := prerequisites-qlb_slice_1500
+CI_PREREQUISITES = prerequisites-qlb_engine prerequisites-qlb_engine_1500 prerequisites-case \
+  $(addprefix prerequisites-,$(filter-out qlb_engine qlb_engine_1500 qlb_slice_1500,$(SIGNOFF_CONFIGURATIONS)))
+CI_STEPS = $(CI_BENCH) $(CI_BENCH_ECO1) $(CI_LAYOUT) $(CI_CHECKS) $(CI_CHECKS_ECO1) $(CI_GRADE) \
+  $(CI_PREREQUISITES) $(CI_PREREQUISITES_GRADE)
 CI_DIR := $(BUILD)/ci
 
 ci_group = for step in $(1); do \
-  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then echo pass > $(CI_DIR)/$$step.status; \
+  if $(2) $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then echo pass > $(CI_DIR)/$$step.status; \
   else echo fail > $(CI_DIR)/$$step.status; fi; \
   echo "ci: $$step $$(cat $(CI_DIR)/$$step.status) at $$(( $$(date +%s) - start )) s"; done
 
@@ -633,6 +641,8 @@ ci:
 	{ $(call ci_group,$(CI_BENCH)); } & \
 	{ $(call ci_group,$(CI_BENCH_ECO1)); } & \
 	{ $(call ci_group,$(CI_GRADE)); } & \
+	{ $(call ci_group,$(CI_PREREQUISITES),nice -n 10); } & \
+	{ $(call ci_group,$(CI_PREREQUISITES_GRADE),nice -n 10); } & \
 	{ $(call ci_group,$(CI_LAYOUT)); \
 	  { $(call ci_group,$(CI_CHECKS)); } & { $(call ci_group,$(CI_CHECKS_ECO1)); } & wait; } & \
 	wait
@@ -651,9 +661,78 @@ ci:
 # change that moves its figures; without it the record check compares with them.
 SIGNOFF_RECORD ?=
 
+# Sign-off of each configuration
+# SIGNOFF_NEEDS lists what a configuration's run reads and make must build first, SIGNOFF_LEVELS
+# the configurations whose whole runs its levels check reads, and SIGNOFF_OUT the folder of its
+# whole run. Before the run, every build file that the configuration names must be there.
+# ONLY=CHECKS runs those checks alone, after the same prerequisites but without the lower
+# levels' runs, into a folder named after the checks. A revision's make file adds its
+# configurations to SIGNOFF_CONFIGURATIONS, with these variables for each.
+SIGNOFF_CONFIGURATIONS = qlb_engine qlb_slice_eco1 qlb_engine_1500 qlb_slice_1500
+SIGNOFF_RECORDED = qlb_slice_eco1 qlb_engine_1500 qlb_slice_1500
+SIGNOFF_NEEDS_qlb_engine = $(call last_output,engine)
+SIGNOFF_NEEDS_qlb_slice_eco1 = $(ECO1)/design.json $(ECO1)/final.odb $(BUILD)/engine/views.stamp
+SIGNOFF_NEEDS_qlb_engine_1500 = $(GRADE)/qlb_engine.json $(call last_output,engine_1500)
+SIGNOFF_NEEDS_qlb_slice_1500 = $(GRADE)/design.json $(call last_output,slice_1500) $(BUILD)/engine_1500/views.stamp \
+  $(ECO1)/final.odb
+SIGNOFF_LEVELS_qlb_slice_eco1 = qlb_engine
+SIGNOFF_LEVELS_qlb_slice_1500 = qlb_engine_1500
+SIGNOFF_OUT_qlb_engine = $(BUILD)/engine/signoff_record
+SIGNOFF_OUT_qlb_slice_eco1 = $(ECO1)/signoff_record
+SIGNOFF_OUT_qlb_engine_1500 = $(BUILD)/engine_1500/signoff_record
+SIGNOFF_OUT_qlb_slice_1500 = $(BUILD)/slice_1500/signoff_record
+ONLY ?=
+# Prerequisites left out, for the failure case alone
+SIGNOFF_DROP ?=
+signoff_out = $(if $(ONLY),$(SIGNOFF_OUT_$(1):%_record=%)_$(subst $(comma),_,$(ONLY)),$(SIGNOFF_OUT_$(1)))
+signoff_needs = $(filter-out $(SIGNOFF_DROP),$(SIGNOFF_NEEDS_$(1)))
+
+signoff-qlb_%:
+	@$(if $(filter qlb_$*,$(SIGNOFF_CONFIGURATIONS)),true,echo "sign-off: no configuration qlb_$* in SIGNOFF_CONFIGURATIONS"; exit 2)
+	@echo "sign-off: qlb_$*$(if $(ONLY), with the checks $(ONLY))"
+	@$(if $(call signoff_needs,qlb_$*),$(MAKE) --no-print-directory $(call signoff_needs,qlb_$*),true)
+	@$(if $(ONLY),true,$(foreach level,$(SIGNOFF_LEVELS_qlb_$*),[ -s $(call signoff_out,$(level))/report.json ] \
+	  || $(MAKE) --no-print-directory signoff-$(level) && ) true)
+	@$(PYTHON) scripts/signoff_inputs.py signoff/qlb_$*.toml \
+	  $(if $(ONLY),$(foreach level,$(SIGNOFF_LEVELS_qlb_$*),--later $(SIGNOFF_OUT_$(level))))
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_$*.toml \
+	  $(if $(ONLY),--only $(ONLY),$(if $(filter qlb_$*,$(SIGNOFF_RECORDED)),$(SIGNOFF_RECORD))) --out $(call signoff_out,qlb_$*)
+
+# Sign-off prerequisites on a clean build folder
+# Each configuration runs with a short list of checks in a copy of the tree whose build folder
+# starts empty. A file that no target of its chain writes then fails here, even where another
+# target leaves it in a shared build (as the grade's bench left the grade engine's description
+# in CI's build before release 1.2).
+PREREQUISITE_CHECKS ?= design
+PREREQUISITE_DIR = $(BUILD)/prerequisites
+
+.PHONY: prerequisites prerequisites-case
+prerequisites:
+	@$(foreach configuration,$(SIGNOFF_CONFIGURATIONS),$(MAKE) --no-print-directory prerequisites-$(configuration) && ) true
+
+prerequisites-qlb_%:
+	@echo "prerequisites: qlb_$* in a copy of the tree with an empty build folder"
+	@rm -rf $(PREREQUISITE_DIR)/qlb_$* && mkdir -p $(PREREQUISITE_DIR)/qlb_$*/build
+	@rsync -a --exclude /.git --exclude /build --exclude /$(BUILD) ./ $(PREREQUISITE_DIR)/qlb_$*/
+	@$(MAKE) --no-print-directory -C $(PREREQUISITE_DIR)/qlb_$* signoff-qlb_$* ONLY=$(PREREQUISITE_CHECKS) BUILD=build
+
+# Failure case: the grade engine's description dropped from its prerequisites
+# The case reuses the copy of the grade engine's run, without the file that release 1.2 lacked,
+# and must stop at the check of the build files.
+PREREQUISITE_CASE := $(PREREQUISITE_DIR)/qlb_engine_1500
+prerequisites-case:
+	@echo "prerequisites: failure case, the grade engine's description dropped"
+	@mkdir -p $(CHECKS_DIR)/cases
+	@[ -d $(PREREQUISITE_CASE)/build/engine_1500 ] || $(MAKE) --no-print-directory prerequisites-qlb_engine_1500
+	@rm -f $(PREREQUISITE_CASE)/build/grade1500/qlb_engine.json
+	@$(call expect_exit,$(MAKE) --no-print-directory -C $(PREREQUISITE_CASE) signoff-qlb_engine_1500 \
+	  ONLY=$(PREREQUISITE_CHECKS) BUILD=build SIGNOFF_DROP=build/grade1500/qlb_engine.json,2,prerequisites_dropped)
+	@grep -h 'build/grade1500/qlb_engine.json is missing' $(CHECKS_DIR)/cases/prerequisites_dropped.log
+
 # Both levels of release 1.0 are rebuilt and the slice's layout is checked against the release
 # run. The ECO then runs on it, and the engine and the ECO's slice are signed off. The 1.50 GHz
-# grade is then built from its sources and signed off at both levels.
+# grade is then built from its sources and signed off at both levels. With ONLY=CHECKS the
+# configurations run those checks alone, and the project's own checks are left out.
 .PHONY: signoff
 signoff:
 	rm -f $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(BUILD)/$(level)/*.stamp) $(ECO1)/*.stamp
@@ -661,12 +740,12 @@ signoff:
 	$(MAKE) layout
 	$(MAKE) eco1
 	$(MAKE) release-1.1-layout
-	$(MAKE) equivalence-engine equivalence-eco1 cells-eco1
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/signoff_record
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml $(SIGNOFF_RECORD) --out $(ECO1)/signoff_record
-	$(MAKE) own-checks-eco1 flow-slack-engine flow-slack-eco1 flat-timing-eco1
-	$(MAKE) power-compare-eco1
-	$(MAKE) handoff-eco1
+	$(if $(ONLY),,$(MAKE) equivalence-engine equivalence-eco1 cells-eco1)
+	$(MAKE) signoff-qlb_engine
+	$(MAKE) signoff-qlb_slice_eco1
+	$(if $(ONLY),,$(MAKE) own-checks-eco1 flow-slack-engine flow-slack-eco1 flat-timing-eco1)
+	$(if $(ONLY),,$(MAKE) power-compare-eco1)
+	$(if $(ONLY),,$(MAKE) handoff-eco1)
 	$(MAKE) signoff-1500
 
 # The release bars on both levels, after make signoff on the same build: every check, and
@@ -835,8 +914,8 @@ own-checks-eco1: $(ECO1)/final.odb check-floorplan-eco1
 flat-timing-eco1 power-compare-eco1 handoff-eco1 pictures-eco1: %-eco1: $(ECO1)/final.odb
 	@$(MAKE) --no-print-directory $* $(ECO1_VIEW)
 
-signoff-eco1: $(ECO1)/final.odb
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_eco1.toml --out $(ECO1)/signoff_record
+signoff-eco1:
+	$(MAKE) signoff-qlb_slice_eco1
 
 # Grade 1500
 # The 1.50 GHz grade is built from release 1.1's sources, the change 1 patches of eco/, and the
@@ -997,13 +1076,13 @@ mutant-proofs-1500: grade-sources
 # Sign-off of the grade
 .PHONY: signoff-1500 release-1500
 signoff-1500: grade-sources layout-1500
-	$(MAKE) equivalence-1500 cells-1500
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml $(SIGNOFF_RECORD) --out $(BUILD)/engine_1500/signoff_record
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_1500.toml $(SIGNOFF_RECORD) --out $(BUILD)/slice_1500/signoff_record
-	$(MAKE) own-checks-1500 flow-slack-1500 flat-timing-1500
-	$(MAKE) power-compare-1500
-	$(MAKE) handoff-1500
-	$(MAKE) supply-pins-1500
+	$(if $(ONLY),,$(MAKE) equivalence-1500 cells-1500)
+	$(MAKE) signoff-qlb_engine_1500
+	$(MAKE) signoff-qlb_slice_1500
+	$(if $(ONLY),,$(MAKE) own-checks-1500 flow-slack-1500 flat-timing-1500)
+	$(if $(ONLY),,$(MAKE) power-compare-1500)
+	$(if $(ONLY),,$(MAKE) handoff-1500)
+	$(if $(ONLY),,$(MAKE) supply-pins-1500)
 
 release-1500: grade-sources
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml --out $(BUILD)/engine_1500/release_record
