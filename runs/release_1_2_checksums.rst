@@ -56,7 +56,9 @@ A clone of commit 7d5466d, the first with the new stamps, with an empty build fo
      - the release runs' checksums
      - the release runs' checksums
 
-The rebuild and CI's build agree on all four files, and the rebuild's chain file and picture are those of the release run. A different slice layout would have moved its chains or its picture, so the checksums above are taken as the release's. ``make release-1.2-layout`` was seen to fail once, with a line added to a copy of the slice's ``final.def``:
+The rebuild and CI's build agree on all four files, and the rebuild's chain file and picture are those of the release run.
+
+A second clean build came with the sign-off prerequisites. ``make prerequisites-qlb_slice_1500`` at commit a964071, with the stamps of that commit, rebuilt every layout in a copy of the tree with an empty build folder in 1,727 s. All ten checksums of ``eco/release_1_0.sha256``, ``grade1500/release_1_1.sha256`` and ``grade1500/release_1_2.sha256`` matched, and so did the chain file. A different slice layout would have moved its chains or its picture, so the checksums above are taken as the release's. ``make release-1.2-layout`` was seen to fail once, with a line added to a copy of the slice's ``final.def``:
 
 .. code-block:: text
 
@@ -93,10 +95,11 @@ The release 1.2 run found the grade's slice layout from a clean build different 
      - the ECO stage
      - missing
 
-The last four were found by holding each stage's stamp of the rebuild against the router's run record of that stage, which lists every file the stage read. Only the kit's extraction rules then stay out of the stamps, like its LEF and Liberty files. A stale engine view or GDS behind the slice's placement or finish could give a slice layout that no clean build repeats. The working tree's build of the grade was not kept either, so which input stood stale there was not traced.
+Reading the stage scripts found the first five. Holding each stage's stamp of the rebuild against the router's run record of that stage, which lists every file the stage read, found the route's parasitics and the engine's netlist. In the second build's 32 run records, every file that a stage read is in its stamp but the kit's extraction rules, which stay out like its LEF and Liberty files. A stale engine view or GDS behind the slice's placement or finish could give a slice layout that no clean build repeats. The working tree's build of the grade was not kept either, so which input stood stale there was not traced.
 
 Not checked
 -----------
 
 * The release run's own checksums of the GDS and DEF files, which were not kept.
-* The rebuild ran at 7d5466d. The later commits add the route's parasitics and the engine's netlist to the stamps, and change no input of a layout.
+* The first rebuild ran at 7d5466d, before the route's parasitics and the engine's netlist joined the stamps. Neither changes an input of a layout, and the second build had both.
+* The picture was drawn from the first rebuild alone.
