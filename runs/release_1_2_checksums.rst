@@ -95,7 +95,7 @@ The release 1.2 run found the grade's slice layout from a clean build different 
      - the ECO stage
      - missing
 
-Reading the stage scripts found the first five. Holding each stage's stamp of the rebuild against the router's run record of that stage, which lists every file the stage read, found the route's parasitics and the engine's netlist. In the second build's 32 run records, every file that a stage read is in its stamp but the kit's extraction rules, which stay out like its LEF and Liberty files. A stale engine view or GDS behind the slice's placement or finish could give a slice layout that no clean build repeats. The working tree's build of the grade was not kept either, so which input stood stale there was not traced.
+Reading the stage scripts found the first four rows and the engine's GDS. Holding each stage's stamp of the rebuild against the router's run record of that stage, which lists every file the stage read, found the route's parasitics and the engine's netlist. In the second build's 32 run records, every file that a stage read is in its stamp but the kit's extraction rules, which stay out like its LEF and Liberty files. A stale engine view or GDS behind the slice's placement or finish could give a slice layout that no clean build repeats. The working tree's build of the grade was not kept either, so which input stood stale there was not traced.
 
 Not checked
 -----------
