@@ -19,7 +19,7 @@ The instruction register is 4 bits long and captures 4'b0001 in Capture-IR. IDCO
    * - 4'b0001
      - IDCODE
      - 32
-     - 32'h1001_0001 (1.35 GHz grade) or 32'h2001_0001 (1.50 GHz grade)
+     - 32'h1001_0001 (1.35 GHz grade of release 1.1), 32'h2001_0001 (1.50 GHz grade) or 32'h3001_0001 (low-power revision 1.3)
      - none
    * - 4'b1000
      - BIST_CTRL
@@ -42,7 +42,7 @@ The instruction register is 4 bits long and captures 4'b0001 in Capture-IR. IDCO
      - 0
      - none
 
-The IDCODE value decodes as follows. Set the manufacturer field at chip integration through the ``IDCODE_VALUE`` parameter of ``qlb_tap``, which ``qlb_slice`` sets to 32'h1001_0001 in the 1.35 GHz grade and to 32'h2001_0001 in the 1.50 GHz grade. The parameter's default is still the revision 1.0 value, 32'h0001_0001, which the unit testbench of the TAP reads.
+The IDCODE value decodes as follows. Set the manufacturer field at chip integration through the ``IDCODE_VALUE`` parameter of ``qlb_tap``, which ``qlb_slice`` sets to 32'h1001_0001 in the 1.35 GHz grade of release 1.1, to 32'h2001_0001 in the 1.50 GHz grade and to 32'h3001_0001 in the low-power revision 1.3. The parameter's default is still the revision 1.0 value, 32'h0001_0001, which the unit testbench of the TAP reads.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ The IDCODE value decodes as follows. Set the manufacturer field at chip integrat
      - Value
    * - 31:28
      - version
-     - 4'h2 in the 1.50 GHz grade, 4'h1 in the 1.35 GHz grade (revision 1.0: 4'h0)
+     - 4'h3 in the low-power revision, 4'h2 in the 1.50 GHz grade, 4'h1 in the 1.35 GHz grade of release 1.1 (revision 1.0: 4'h0)
    * - 27:12
      - part number
      - 16'h0010
@@ -63,7 +63,7 @@ The IDCODE value decodes as follows. Set the manufacturer field at chip integrat
      - fixed
      - 1
 
-Revision 1.0 reads 32'h0001_0001. The scan chains of revision 1.1 differ from those of 1.0, and those of the 1.50 GHz grade differ from both, so a tester must pick the chain definition by the IDCODE that it reads.
+Revision 1.0 reads 32'h0001_0001. The scan chains of revision 1.1 differ from those of 1.0, and those of the 1.50 GHz grade and of the low-power revision differ from both and from each other, so a tester must pick the chain definition by the IDCODE that it reads.
 
 BIST status register
 --------------------
