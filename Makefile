@@ -611,7 +611,8 @@ layout: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(stage)-$(
 # benches and mutant proofs of both source trees run beside the layout, and once the ECO's
 # database is written its checks run in two groups side by side. The 1.50 GHz grade is a group
 # of its own beside them, with its bench and lock-step simulation first and then its layout,
-# checksums and equivalence. The sign-off prerequisites of every configuration, each in a copy
+# checksums and equivalence. The low-power revision's bench, lock-step pair, proofs and synthesis
+# form another group, and its layout follows the release layouts. The sign-off prerequisites of every configuration, each in a copy
 # with an empty build folder, run in two groups at a lower priority, since they build their
 # own layouts: the grade's slice, which needs every layout, alone, and the others in turn.
 # Each step keeps its own log.
@@ -626,7 +627,7 @@ CI_PREREQUISITES_GRADE := prerequisites-qlb_slice_1500
 CI_PREREQUISITES = prerequisites-qlb_engine prerequisites-qlb_engine_1500 prerequisites-case \
   $(addprefix prerequisites-,$(filter-out qlb_engine qlb_engine_1500 qlb_slice_1500,$(SIGNOFF_CONFIGURATIONS)))
 CI_STEPS = $(CI_BENCH) $(CI_BENCH_ECO1) $(CI_LAYOUT) $(CI_CHECKS) $(CI_CHECKS_ECO1) $(CI_GRADE) \
-  $(CI_PREREQUISITES) $(CI_PREREQUISITES_GRADE)
+  $(CI_LOWPOWER) $(CI_LOWPOWER_LAYOUT) $(CI_PREREQUISITES) $(CI_PREREQUISITES_GRADE)
 CI_DIR := $(BUILD)/ci
 
 ci_group = for step in $(1); do \
@@ -641,10 +642,12 @@ ci:
 	{ $(call ci_group,$(CI_BENCH)); } & \
 	{ $(call ci_group,$(CI_BENCH_ECO1)); } & \
 	{ $(call ci_group,$(CI_GRADE)); } & \
+	{ $(call ci_group,$(CI_LOWPOWER)); } & \
 	{ $(call ci_group,$(CI_PREREQUISITES),nice -n 10); } & \
 	{ $(call ci_group,$(CI_PREREQUISITES_GRADE),nice -n 10); } & \
 	{ $(call ci_group,$(CI_LAYOUT)); \
-	  { $(call ci_group,$(CI_CHECKS)); } & { $(call ci_group,$(CI_CHECKS_ECO1)); } & wait; } & \
+	  { $(call ci_group,$(CI_CHECKS)); } & { $(call ci_group,$(CI_CHECKS_ECO1)); } & \
+	  { $(call ci_group,$(CI_LOWPOWER_LAYOUT)); } & wait; } & \
 	wait
 	@failed=""; passed=0; failures=0; \
 	for step in $(CI_STEPS); do \

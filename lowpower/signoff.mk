@@ -6,9 +6,10 @@
 LOWPOWER_VIEW = SLICE_BUILD=$(BUILD)/slice_lp SLICE_LEVEL=slice_lp SLICE_SOURCES=$(LOWPOWER_SOURCE) SLICE_CHAINS_STAGE=place \
   ENGINE_BUILD=$(BUILD)/engine CONSTRAINTS_SUFFIX=_lp \
   CHECKS_DIR=$(BUILD)/slice_lp/checks POWER_DIR=$(BUILD)/slice_lp/power POWER_RECORD=$(BUILD)/slice_lp/signoff_record \
-  HANDOFF=$(BUILD)/handoff_lp HANDOFF_WORK=$(BUILD)/handoff_lp_work PICTURES=$(BUILD)/pictures_lp
+  HANDOFF=$(BUILD)/handoff_lp HANDOFF_WORK=$(BUILD)/handoff_lp_work PICTURES=$(BUILD)/pictures_lp \
+  POWER_SIGNOFF_ROW=qlb_slice_lp
 
-.PHONY: cells-lp check-floorplan-lp flow-slack-lp own-checks-lp flat-timing-lp power-compare-lp handoff-lp pictures-lp supply-pins-lp
+.PHONY: cells-lp check-floorplan-lp flow-slack-lp own-checks-lp flat-timing-lp power-compare-lp power-breakdown-lp handoff-lp pictures-lp supply-pins-lp
 cells-lp: $(BUILD)/slice_lp/final.odb $(BUILD)/engine/final.odb
 	$(PYTHON) scripts/cell_mix.py $(BUILD)/slice_lp/final.v --block $(BUILD)/engine/final.v
 	$(PYTHON) scripts/check_slvt_share.py $(BUILD)/slice_lp/final.v $(BUILD)/engine/final.v --limit $(SLVT_LIMIT)
@@ -27,6 +28,16 @@ own-checks-lp: $(BUILD)/slice_lp/final.odb check-floorplan-lp
 flat-timing-lp power-compare-lp handoff-lp pictures-lp: %-lp: $(BUILD)/slice_lp/final.odb $(BUILD)/engine/final.odb
 	@$(MAKE) --no-print-directory $* $(LOWPOWER_VIEW)
 
+# Power by kind and unit, on the activity of the revision's power comparison
+power-breakdown-lp:
+	@$(MAKE) --no-print-directory power-breakdown $(LOWPOWER_VIEW)
+
+# Release 1.1's power, compared and broken down in a folder of its own
+.PHONY: power-before-lp
+power-before-lp: $(ECO1)/final.odb
+	@$(MAKE) --no-print-directory power-compare $(ECO1_VIEW) POWER_DIR=$(POWER_BREAKDOWN_ECO1_DIR)
+	@$(MAKE) --no-print-directory power-breakdown-eco1
+
 # Supply pins against release 1.1's hand-off abstract
 # Release 1.1's abstract is written from its rebuilt layout when no hand-off of it is at hand.
 supply-pins-lp: $(ECO1)/final.odb
@@ -35,20 +46,34 @@ supply-pins-lp: $(ECO1)/final.odb
 	$(call compare_supply,$(SUPPLY_REFERENCE),$(BUILD)/handoff_lp/slice/qlb_slice.lef)
 
 # Sign-off of the revision
-# The slice's levels check and its power read the engine's sign-off report, so the engine is
-# signed off first when its record is missing.
+# Both configurations read the one layout, release 1.1's layout for the frozen check, and the
+# engine's sign-off report for the levels check and the power.
+SIGNOFF_CONFIGURATIONS += qlb_slice_lp qlb_slice_lp_bist
+SIGNOFF_RECORDED += qlb_slice_lp qlb_slice_lp_bist
+SIGNOFF_NEEDS_qlb_slice_lp = $(LOWPOWER)/design.json $(call last_output,slice_lp) $(BUILD)/engine/views.stamp $(ECO1)/final.odb
+SIGNOFF_NEEDS_qlb_slice_lp_bist = $(SIGNOFF_NEEDS_qlb_slice_lp)
+SIGNOFF_LEVELS_qlb_slice_lp = qlb_engine
+SIGNOFF_LEVELS_qlb_slice_lp_bist = qlb_engine
+SIGNOFF_OUT_qlb_slice_lp = $(BUILD)/slice_lp/signoff_record
+SIGNOFF_OUT_qlb_slice_lp_bist = $(BUILD)/slice_lp/signoff_bist_record
+
 .PHONY: signoff-lp release-lp
-signoff-lp: lowpower-sources layout-lp
+signoff-lp:
 	$(MAKE) equivalence-lp cells-lp
-	[ -s $(BUILD)/engine/signoff_record/report.json ] || \
-	  $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/signoff_record
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp.toml $(SIGNOFF_RECORD) --out $(BUILD)/slice_lp/signoff_record
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp_bist.toml $(SIGNOFF_RECORD) --out $(BUILD)/slice_lp/signoff_bist_record
-	$(MAKE) own-checks-lp flow-slack-lp flat-timing-lp
-	$(MAKE) power-compare-lp
-	$(MAKE) handoff-lp
-	$(MAKE) supply-pins-lp
+	$(MAKE) signoff-qlb_slice_lp
+	$(MAKE) signoff-qlb_slice_lp_bist
+	$(if $(ONLY),,$(MAKE) own-checks-lp flow-slack-lp flat-timing-lp)
+	$(if $(ONLY),,$(MAKE) power-compare-lp)
+	$(if $(ONLY),,$(MAKE) power-breakdown-lp power-before-lp)
+	$(if $(ONLY),,$(MAKE) handoff-lp)
+	$(if $(ONLY),,$(MAKE) supply-pins-lp)
 
 release-lp: lowpower-sources
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp.toml --out $(BUILD)/slice_lp/release_record
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp_bist.toml --out $(BUILD)/slice_lp/release_bist_record
+
+# Continuous integration of the revision
+# The bench, lock-step pair, proofs and synthesis run from the start. The layout takes release
+# 1.0's engine, so it follows the release layouts of CI's layout group.
+CI_LOWPOWER := bench-lp lockstep-lp-case lockstep-lp mutant-proofs-lp power-breakdown-cases synth-lp
+CI_LOWPOWER_LAYOUT := layout-lp equivalence-lp

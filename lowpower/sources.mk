@@ -39,8 +39,6 @@ EQUIVALENCE_LIBS_slice_lp = $(EQUIVALENCE_LIBS_slice)
 LEAK_PRICE_slice_lp ?= $(LEAK_PRICE_slice)
 DONT_USE_slice_lp = $(DONT_USE_slice)
 STAGES_slice_lp ?= floorplan place cts route eco finish
-NEEDS_floorplan_slice_lp = $(BUILD)/engine/views.stamp
-NEEDS_place_slice_lp = $(BUILD)/engine/scan_chains.txt
 GRADE_SETTINGS_slice_lp := --sources flow/revision_lp.tcl
 STAGE_SETTINGS_slice_lp = FLOW_REVISION=lp ENGINE_VIEWS=$(BUILD)/engine/views ENGINE_GDS=$(BUILD)/engine/final.gds
 
@@ -54,6 +52,7 @@ $(BUILD)/slice_lp/files.f: $(LOWPOWER)/design.json
 synth-lp: $(BUILD)/slice_lp/synth.v
 	@$(PYTHON) scripts/cell_mix.py $<
 
+$(foreach stage,$(STAGES_slice_lp),$(eval NEEDS_$(stage)_slice_lp := $(call engine_needs,engine,$(stage))))
 $(foreach stage,$(STAGES_slice_lp),$(eval $(call layout_stage,slice_lp,$(stage))))
 
 .PHONY: layout-lp
