@@ -297,21 +297,27 @@ Note that this saving is what the memory's model charges for a clock edge. A rea
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
 
-Each of the 24 memories takes its clock through a clock gate of its own, ``g_sram[i].u_wrap.u_ram_clock_gate``, a ``qlb_clock_gate`` (``ICGx2_ASAP7_75t_L``) in the wrapper. Its enable is ``ram_ce``, the net that drives the memory's ``ce_in``, which is the functional enable or, when the wrapper's select is set, the BIST enable. Its test enable is ``scan_en``, as on the existing clock gates. The gate's latch follows the enable while ``clk`` is low, so the edge that ends a cycle with ``ram_ce`` high reaches the memory, and the first access after the enable rises is made at the same edge as in release 1.1. The wrapper's flops stay on ``clk``. The read-data register loads only after a read and holds its value between reads as before, so a stopped memory clock changes nothing at the ports.
+Each of the 24 memories takes its clock through a clock gate of its own, ``g_sram[i].u_wrap.u_ram_clock_gate``, a ``qlb_memory_clock_gate`` (``ICGx5_ASAP7_75t_L``) in the wrapper. Its enable is ``ram_ce``, the net that drives the memory's ``ce_in``, which is the functional enable or, when the wrapper's select is set, the BIST enable. Its test enable is ``scan_en``, as on the existing clock gates. The gate's latch follows the enable while ``clk`` is low, so the edge that ends a cycle with ``ram_ce`` high reaches the memory, and the first access after the enable rises is made at the same edge as in release 1.1. The wrapper's flops stay on ``clk``. The read-data register loads only after a read and holds its value between reads as before, so a stopped memory clock changes nothing at the ports.
 
 In the clock tree, the memories hang on the register tree as in release 1.1, with the gate in place of the memory's own clock buffer. Each gate's clock pin is taken off ``clk`` before the tree is built. Once the tree stands, the gate is fed from the net that drives the nearest leaf buffer and placed beside the memory's clock pin. The tree stage stops if a memory is clocked by anything but a clock gate.
+
+The gate is larger than the registers' ``ICGx2`` because it drives the memory's clock pin and its wire, about 30 fF. With ``ICGx2`` in the first layout, the memory pins were clocked 56 ps after the mean of the flops at SS (release 1.1: 4 ps), and hold repair on the memories' inputs took about 1,000 more buffers. With ``ICGx5`` they are 31 ps after it, within the spread of the flops, and the hold buffers come to 3.37% of cell area (release 1.1: 3.13%).
 
 Enable timing
 ~~~~~~~~~~~~~
 
 A gate's enable must arrive one gate delay and the gate's setup earlier than ``ce_in`` needs it. The server-table enables are the late ones. They come from the engines' done and server ID through the engine select, behind hold buffers, and in release 1.1's routed layout the eight server-table ``ce_in`` paths have 73 to 130 ps of setup slack at SS. The affinity memories' paths have 130 to 245 ps. The server-table enables cannot be formed a stage earlier without changing the engine, which the revision keeps.
 
-Every gate's clock-gating check must close at SS in every mode. Where a gate's check does not close, its enable may be a superset of ``ce_in`` formed a cycle ahead in the top, for example the four banks of an engine's slot opened from a flag for the cycle in which the engine finishes, 24 cycles after its start. ``ce_in`` stays exact, so the memory is accessed in the same cycles as before and is only clocked in a few more. The clock-gating checks of the first layout decide which gates, if any, take such an enable.
+Every gate's clock-gating check must close at SS in every mode. Where a gate's check does not close, its enable may be a superset of ``ce_in`` formed a cycle ahead in the top, for example the four banks of an engine's slot opened from a flag for the cycle in which the engine finishes, 24 cycles after its start. ``ce_in`` stays exact, so the memory is accessed in the same cycles as before and is only clocked in a few more.
+
+No gate needs such an enable. On the revision's layout the gates' enables have 108 to 204 ps of setup slack at SS in the functional mode, the least on an affinity memory, and the gating checks pass in every mode in sign-off (revision's run record). Each gate's enable is exactly ``ram_ce``.
 
 Further cuts
 ~~~~~~~~~~~~
 
-The revision keeps only the cuts that the power comparison shows. The first is the memory clock gating above. The others are chosen from the breakdown of release 1.1's power by group (run record of release 1.1's power breakdown): enables on registers that load in every cycle, operands held steady where their result is not used, downsizing, and the threshold voltage of cells with slack to spare. A cut is kept only where the power comparison of the layout with it against the layout without it shows a saving on the workload at TT, with the lock-step simulation passing and every timing target met. The revision's run record lists each cut kept with the saving that its comparison showed.
+The revision keeps only the cuts that the power comparison shows. The first is the memory clock gating above. The others are chosen from the breakdown of release 1.1's power by group (run record of release 1.1's power breakdown): enables on registers that load in every cycle, operands held steady where their result is not used, downsizing, and the threshold voltage of cells with slack to spare. A cut is kept only where the power comparison of the layout with it against the layout without it shows a saving on the workload at TT, with the lock-step simulation passing and every timing target met.
+
+The memory gates alone bring sign-off's power to 98.5 mW, under the 110 mW goal, so the revision makes no further cut. The breakdown names the next ones, about 7.4 mW together on the workload at TT: a gate on each wrapper's read-data register (2.3 mW), the wrappers' BIST registers held while no BIST runs (1.9 mW), and the decision and affinity queues' entries (0.9 and 0.8 mW).
 
 Drop basis
 ~~~~~~~~~~
@@ -359,8 +365,10 @@ The revision is built from release 1.1's sources, with change 1's patches in ``e
      - IDCODE 32'h3001_0001
    * - ``02_idcode_bench.patch``
      - the bench's expected IDCODE, and the figures ``bist_march_start_ns`` and ``bist_march_end_ns``
+   * - ``03_design_constraints.patch``
+     - the revision's flow constraints in the design description
    * - ``10_memory_clock_gates.patch``
-     - the clock gate before each memory, with ``scan_en`` brought into the wrapper
+     - the clock gate before each memory, with ``scan_en`` brought into the wrapper, and its cell's simulation model
 
 The layout uses the release flow's stage scripts, release 1.1's constraints (``constraints/slice_lp``) and the settings of ``flow/revision_lp.tcl``. Every flow change for the revision is a setting whose default keeps the released behaviour: ``memory_clock_gates`` (0 by default) hangs the memory gates on the tree, and ``pin_table`` (empty by default) puts every signal pin where release 1.1's final layout has it. Because the revision shares its stage scripts with the released layouts, each stage's stamp follows every script that the stage reads. The 1.50 GHz grade's layouts get checksums from a clean rebuild, CI compares the checksums of every earlier layout that it builds, and the release run stops on a difference.
 
