@@ -310,14 +310,14 @@ A gate's enable must arrive one gate delay and the gate's setup earlier than ``c
 
 Every gate's clock-gating check must close at SS in every mode. Where a gate's check does not close, its enable may be a superset of ``ce_in`` formed a cycle ahead in the top, for example the four banks of an engine's slot opened from a flag for the cycle in which the engine finishes, 24 cycles after its start. ``ce_in`` stays exact, so the memory is accessed in the same cycles as before and is only clocked in a few more.
 
-No gate needs such an enable. On the revision's layout the gates' enables have 108 to 204 ps of setup slack at SS in the functional mode, the least on an affinity memory, and the gating checks pass in every mode in sign-off (revision's run record). Each gate's enable is exactly ``ram_ce``.
+No gate needs such an enable. On the revision's layout the gates' enables have 91 to 225 ps of setup slack at SS in the functional mode, 77 ps at the least in capture and 91 ps in the BIST mode (make memory-gates-lp on the layout of the first sign-off run, revision's run record), and the gating checks pass in every mode in sign-off. Each gate's enable is exactly ``ram_ce``.
 
 Further cuts
 ~~~~~~~~~~~~
 
 The revision keeps only the cuts that the power comparison shows. The first is the memory clock gating above. The others are chosen from the breakdown of release 1.1's power by group (run record of release 1.1's power breakdown): enables on registers that load in every cycle, operands held steady where their result is not used, downsizing, and the threshold voltage of cells with slack to spare. A cut is kept only where the power comparison of the layout with it against the layout without it shows a saving on the workload at TT, with the lock-step simulation passing and every timing target met.
 
-The memory gates alone bring sign-off's power to 98.5 mW, under the 110 mW goal, so the revision makes no further cut. The breakdown names the next ones, about 7.4 mW together on the workload at TT: a gate on each wrapper's read-data register (2.3 mW), the wrappers' BIST registers held while no BIST runs (1.9 mW), and the decision and affinity queues' entries (0.9 and 0.8 mW).
+The memory gates alone bring sign-off's power to 98.5 mW in the revision's first sign-off run (revision's run record), under the 110 mW goal, so the revision makes no further cut. The breakdown names the next ones, about 7.4 mW together on the workload at TT: a gate on each wrapper's read-data register (2.3 mW), the wrappers' BIST registers held while no BIST runs (1.9 mW), and the decision and affinity queues' entries (0.9 and 0.8 mW).
 
 Drop basis
 ~~~~~~~~~~

@@ -28,6 +28,23 @@ own-checks-lp: $(BUILD)/slice_lp/final.odb check-floorplan-lp
 flat-timing-lp power-compare-lp handoff-lp pictures-lp: %-lp: $(BUILD)/slice_lp/final.odb $(BUILD)/engine/final.odb
 	@$(MAKE) --no-print-directory $* $(LOWPOWER_VIEW)
 
+# Enables of the memory clock gates, timed at SS in each mode at speed
+GATE_MODES := func capture mbist
+.PHONY: memory-gates-lp memory-gates-lp-case
+memory-gates-lp:
+	@mkdir -p $(BUILD)/slice_lp/gates
+	@$(foreach mode,$(GATE_MODES),echo "memory gates: qlb_slice_lp $(mode) SS" && \
+	  { $(call timing_run,scripts/memory_gate_slack.tcl,CORNER=SS GATE_MODE=$(mode) BUILD_DIR=$(BUILD)/slice_lp \
+	      ENGINE_BUILD=$(BUILD)/engine ENGINE_VIEWS=$(BUILD)/engine/views CONSTRAINTS_DIR=constraints/slice_lp PLATFORM_DIR=$(PLATFORM)) \
+	    > $(BUILD)/slice_lp/gates/$(mode).log 2>&1; status=$$?; grep -E '^memory gates: (worst|cannot)' $(BUILD)/slice_lp/gates/$(mode).log; \
+	    [ $$status -eq 0 ]; } && ) true
+
+# Failure case: release 1.1's slice has no memory clock gate, and the script cannot run
+memory-gates-lp-case:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@$(call expect_exit,$(call timing_run,scripts/memory_gate_slack.tcl,CORNER=SS GATE_MODE=func BUILD_DIR=$(ECO1) \
+	  ENGINE_BUILD=$(BUILD)/engine ENGINE_VIEWS=$(BUILD)/engine/views CONSTRAINTS_DIR=constraints/slice PLATFORM_DIR=$(PLATFORM)),2,memory_gates_ungated)
+
 # Power by kind and unit, on the activity of the revision's power comparison
 power-breakdown-lp:
 	@$(MAKE) --no-print-directory power-breakdown $(LOWPOWER_VIEW)
@@ -62,7 +79,7 @@ signoff-lp:
 	$(MAKE) equivalence-lp cells-lp
 	$(MAKE) signoff-qlb_slice_lp
 	$(MAKE) signoff-qlb_slice_lp_bist
-	$(if $(ONLY),,$(MAKE) own-checks-lp flow-slack-lp flat-timing-lp)
+	$(if $(ONLY),,$(MAKE) own-checks-lp flow-slack-lp flat-timing-lp memory-gates-lp)
 	$(if $(ONLY),,$(MAKE) power-compare-lp)
 	$(if $(ONLY),,$(MAKE) power-breakdown-lp power-before-lp)
 	$(if $(ONLY),,$(MAKE) handoff-lp)
