@@ -11,8 +11,11 @@ File                           Contents
 ``qlb_slice_1_1_chains.txt``   the 24 chains of the slice in release 1.1
 ``qlb_slice_1500_chains.txt``  the 24 chains of the 1.50 GHz grade's slice
 ``qlb_engine_1500_chains.txt`` the four segments of the 1.50 GHz grade's engine
+``qlb_slice_lp_chains.txt``    the 24 chains of the low-power revision's slice
 =============================  ======================================================
 
 ``qlb_slice_1_1_chains.txt`` is generated too: the ECO stage of change 1 (``flow/eco1/eco.tcl``, ``make eco1``) reads the release 1.0 definition of the rebuilt layout, inserts the two new flops (``u_server_table.read_matched`` at position 86 of chain 9, ``u_server_table.cross_matched`` at position 272 of chain 20), renumbers the positions behind them and flips their parity, and writes ``build/eco1/scan_chains.txt``. This copy is that file from the release 1.1 run. A tester tells the two definitions apart by the IDCODE: version 4'h1 takes this file.
 
 The two ``1500`` files are generated the same way, by the placement stages of the grade's levels (``make layout-1500``, into ``build/slice_1500/scan_chains.txt`` and ``build/engine_1500/scan_chains.txt``), from the layout of the release 1.2 run (built from commit c93e016), which the grade's sign-off judged in that run. A tester takes them for IDCODE version 4'h2. The slice's file replaces the one from the working tree's earlier layout of the grade, whose chains held the same flops in another order.
+
+``qlb_slice_lp_chains.txt`` is generated the same way, by the placement stage of the low-power revision (``make layout-lp``, into ``build/slice_lp/scan_chains.txt``), from the layout that its first sign-off runs judged in the working tree (run 3 of the revision's run record). Its chains hold 7,355 flops, 403 or 404 a chain, with 29 lockup latches, and its engine segments are release 1.0's. A tester takes it for IDCODE version 4'h3. The memories' clock gates add no flop to any chain.

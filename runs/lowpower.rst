@@ -1,0 +1,97 @@
+Low-power revision: layout and sign-off in the working tree
+===========================================================
+
+The low-power revision (level ``qlb_slice_lp``, release 1.3) gates each memory's clock with its enable (design plan, section Low power 1350). This record covers its layouts and sign-off runs in the working tree, on the build folder of the session that made them. The engine in every run is release 1.0's ``qlb_engine``, rebuilt with release 1.0's checksums. Its sign-off record in that build was copied from the release 1.2 run, whose engine layout has the same checksums, and was not run again. The release run of 1.3 signs it off again from a clean checkout.
+
+Layout runs
+-----------
+
+Every run used ``make layout-lp THREADS=4``. Each layout took 8 to 11 minutes from floorplan to GDS on a shared machine. The figures are the flow's own reports at SS (``reports/*.summary``, ``reports/routed.clock``) and the hold-buffer check on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Memory gate, feed
+     - Placed setup
+     - After the tree
+     - Global route
+     - Final setup / hold
+     - Memory pins after the flops' mean (late)
+     - Hold buffers
+   * - 1
+     - ``ICGx2``, leaf net
+     - +42.4 ps
+     - +19.3 ps
+     - -13.8 ps
+     - +34.4 / +14.4 ps
+     - +56.3 ps
+     - 3.83%
+   * - 2
+     - ``ICGx2``, one level up
+     - +42.4 ps
+     - +1.9 ps
+     - -66.9 ps
+     - +23.3 / +14.1 ps
+     - +31.0 ps, spread 70.6 ps
+     - 3.25%
+   * - 3
+     - ``ICGx5``, leaf net
+     - +44.4 ps
+     - +16.7 ps
+     - +6.7 ps
+     - +28.6 / +14.1 ps
+     - +30.6 ps, spread 30.6 ps
+     - 3.37%
+
+Release 1.1's layout has its memory pins 4.0 ps after the flops' mean and 3.13% of hold buffers. In run 1 the gate (``ICGx2``, the registers' gate cell) took 79.5 ps from its clock pin to the memory at SS, against about 45 ps for release 1.1's memory clock buffer, so the memories were clocked late and hold repair on their inputs added about 1,000 buffers. Run 2 fed each gate one tree level higher. That brought the mean back by 25 ps but doubled the spread over the memories, since the higher nets are longer, and cost 11 ps of final setup. Run 3 kept the leaf feed and gave each memory a stronger gate, ``ICGx5`` (``qlb_memory_clock_gate``), which drives the memory pin's 30 fF in about half the time. Run 3 is the revision's layout, and the setting for the higher feed was not kept.
+
+Global routing of every run ended with one or two tracks over on one or two gcell edges, as release 1.0's slice does, and detailed routing was clean each time (router violations 0 in sign-off).
+
+The gates' enables are timed at SS by ``make memory-gates-lp`` on run 3: worst slack 91.3 ps in the functional mode, 76.5 ps in capture and 90.9 ps in the BIST mode, over all 24 gates. No gate needs the enable formed a cycle ahead that the plan allows.
+
+First sign-off run
+------------------
+
+``signoff run -j 10 signoff/qlb_slice_lp.toml`` on run 3 gave 30 checks passed and failed only ``record``:
+
+.. code-block:: text
+
+   PASS  slack        105 of 105 items passed, 1587 s
+   PASS  power        4 of 4 items passed, 1653 s
+   PASS  ir           2 of 2 items passed, 2361 s
+   PASS  drc          3 of 3 items passed, 2817 s
+   PASS  sdc          48 of 48 items passed, 3576 s
+           note: the design's flow.sdc names constraints/slice/flow.sdc, which the main [[mode]] does not list
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for qlb_slice_lp: run once with --record, and commit it
+   SIGNOFF FAIL qlb_slice_lp (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The record had no rows for the new configuration yet. The ``sdc`` note showed that the revision's design description still named release 1.1's flow constraints, which ``lowpower/03_design_constraints.patch`` now changes. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision, first run
+     - Release 1.1 (release 1.2 run)
+   * - ``power_mw`` on the workload
+     - 98.49 mW
+     - 176.55 mW
+   * - setup slack, all modes at SS
+     - +33.9 ps
+     - +26.7 ps
+   * - hold slack, all modes at FF
+     - +13.4 ps
+     - +14.0 ps
+   * - static drop at the workload's power
+     - 0.98%
+     - 1.70%
+   * - cells after synthesis, all levels
+     - 86,545
+     - 86,607
+   * - wire length
+     - 612,856 um
+     - 604,015 um
+
+The power falls by 78 mW in sign-off's terms, against the breakdown's estimate of 80.5 mW for the memory clocks alone (run record of release 1.1's power breakdown). The memory figures are estimates, because the memory's model is typical only and charges every clock edge whether the memory is enabled or not.
