@@ -89,6 +89,19 @@ release-lp: lowpower-sources
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp.toml --out $(BUILD)/slice_lp/release_record
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp_bist.toml --out $(BUILD)/slice_lp/release_bist_record
 
+# Release 1.3 from a clean checkout
+# Every earlier layout is rebuilt first and must have its release run's checksums. The engine is
+# signed off before the revision, whose levels check and power read its report, and the release
+# bars follow on the engine and both configurations.
+.PHONY: release-1.3
+release-1.3:
+	$(MAKE) synth layout eco1 release-1.1-layout
+	$(MAKE) grade-sources layout-1500 release-1.2-layout
+	$(MAKE) signoff-qlb_engine
+	$(MAKE) signoff-lp
+	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/release_record
+	$(MAKE) release-lp
+
 # Continuous integration of the revision
 # The bench, lock-step pair, proofs and synthesis run from the start. The layout takes release
 # 1.0's engine, so it follows the release layouts of CI's layout group.
