@@ -82,3 +82,24 @@ qlb_slice_eco1,setup_slack_ns,0.026671
 qlb_slice_eco1,synth_cells,48366
 qlb_slice_eco1,timed_endpoints,92139
 qlb_slice_eco1,wire_length_um,604015
+qlb_slice_lp,bench_bist_cycles,10534
+qlb_slice_lp,bench_bist_march_end_ns,8627.3
+qlb_slice_lp,bench_bist_march_start_ns,1151.8
+qlb_slice_lp,bench_cycles,9241
+qlb_slice_lp,bench_decision_latency_cycles,31
+qlb_slice_lp,bench_lookup_interval_cycles,3.999
+qlb_slice_lp,bench_workload_end_ns,6835.4
+qlb_slice_lp,bench_workload_start_ns,893.2
+qlb_slice_lp,cell_area_um2,8149.49
+qlb_slice_lp,core_area_um2,56784.7
+qlb_slice_lp,die_area_um2,58862.3
+qlb_slice_lp,excepted_endpoints,14736
+qlb_slice_lp,exceptions,19
+qlb_slice_lp,hold_slack_ns,0.013432
+qlb_slice_lp,max_delays_ns,10.7407
+qlb_slice_lp,period_ns,0.7407
+qlb_slice_lp,power_mw,98.4897
+qlb_slice_lp,setup_slack_ns,0.033871
+qlb_slice_lp,synth_cells,48283
+qlb_slice_lp,timed_endpoints,92254
+qlb_slice_lp,wire_length_um,612856
