@@ -95,3 +95,69 @@ The record had no rows for the new configuration yet. The ``sdc`` note showed th
      - 604,015 um
 
 The power falls by 78 mW in sign-off's terms, against the breakdown's estimate of 80.5 mW for the memory clocks alone (run record of release 1.1's power breakdown). The memory figures are estimates, because the memory's model is typical only and charges every clock edge whether the memory is enabled or not.
+
+Second sign-off run
+-------------------
+
+``signoff run -j 8 signoff/qlb_slice_lp.toml --record`` on the same layout, with the design description naming the revision's flow constraints, wrote the configuration's 21 rows of ``runs/signoff.csv`` and ended ``SIGNOFF PASS qlb_slice_lp: 30 passed; not applicable: antenna, rebuilt, faults, record``. Its figures equal the first run's. The excerpt is ``runs/excerpts/qlb_slice_lp_signoff.txt``.
+
+Power before and after
+----------------------
+
+``make power-compare-lp`` and ``make power-breakdown-lp`` ran on the revision's layout, and ``make power-breakdown-eco1`` on release 1.1's layout of the release 1.2 run's checksums (run record of release 1.1's power breakdown). Both at TT and 740 ps, over the same 2,000-cycle windows of the bench's workload and BIST runs, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Workload, release 1.1
+     - Workload, revision
+     - BIST run, release 1.1
+     - BIST run, revision
+   * - memory clock
+     - 87.16
+     - 6.70
+     - 87.16
+     - 87.24
+   * - memory other
+     - 3.30
+     - 3.18
+     - 3.41
+     - 3.41
+   * - clock network
+     - 16.13
+     - 15.41
+     - 16.32
+     - 16.01
+   * - registers
+     - 1.11
+     - 1.06
+     - 0.71
+     - 0.70
+   * - combinational logic
+     - 9.60
+     - 9.45
+     - 7.28
+     - 7.57
+   * - leakage
+     - 0.10
+     - 0.08
+     - 0.12
+     - 0.10
+   * - engines
+     - 22.96
+     - 22.96
+     - 0.15
+     - 0.14
+   * - total
+     - 140.37
+     - 58.85
+     - 115.15
+     - 115.17
+   * - with 1.5 mW for each memory
+     - 176.4
+     - 94.8
+     - 151.2
+     - 151.2
+
+The memory clock falls by 80.5 mW on the workload, as the breakdown estimated, and the 24 gates' own power shows in the clock network, which still falls by 0.7 mW because the memories' clock buffers are gone. On the BIST run every memory is enabled in every cycle, so its power is release 1.1's. In sign-off's terms (each engine at its own run's 4.04 mW) the workload comes to 96.1 mW by the breakdown and 98.49 mW by sign-off's own activity, and the BIST run to about 175.3 mW, which the configuration ``qlb_slice_lp_bist`` signs the drop off at.
