@@ -54,6 +54,9 @@ synth-lp: $(BUILD)/slice_lp/synth.v
 
 $(foreach stage,$(STAGES_slice_lp),$(eval NEEDS_$(stage)_slice_lp := $(call engine_needs,engine,$(stage))))
 $(foreach stage,$(STAGES_slice_lp),$(eval $(call layout_stage,slice_lp,$(stage))))
+$(BUILD)/slice_lp/routed.spef: $(BUILD)/slice_lp/routed.odb ;
+$(BUILD)/slice_lp/scan_chains.txt: $(BUILD)/slice_lp/placed.odb ;
+$(BUILD)/slice_lp/final.def $(BUILD)/slice_lp/final.gds $(BUILD)/slice_lp/final.spef $(BUILD)/slice_lp/final.v: $(BUILD)/slice_lp/final.odb ;
 
 .PHONY: layout-lp
 layout-lp: $(call last_output,engine) $(BUILD)/engine/views.stamp $(call last_output,slice_lp)
