@@ -161,3 +161,26 @@ Power before and after
      - 151.2
 
 The memory clock falls by 80.5 mW on the workload, as the breakdown estimated, and the 24 gates' own power shows in the clock network, which still falls by 0.7 mW because the memories' clock buffers are gone. On the BIST run every memory is enabled in every cycle, so its power is release 1.1's. In sign-off's terms (each engine at its own run's 4.04 mW) the workload comes to 96.1 mW by the breakdown and 98.49 mW by sign-off's own activity, and the BIST run to about 175.3 mW, which the configuration ``qlb_slice_lp_bist`` signs the drop off at.
+
+The BIST configuration
+----------------------
+
+Only the two checks in which ``qlb_slice_lp_bist`` differs from ``qlb_slice_lp`` have run on this layout: ``signoff run -j 4 signoff/qlb_slice_lp_bist.toml --only power,ir``, which ended ``SIGNOFF PARTIAL`` with both passed.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1225 s
+           note: activity is counted from 33532 to 41007.5 ns of the run's 73345.1
+           note: each qlb_engine counts with the 4.042 mW of its own run
+   PASS  ir           2 of 2 items passed, 1806 s
+   figures: power_mw=175.7
+
+The window is the march of the run's first BIST, as the bench prints it (``bist_march_start_ns`` and ``bist_march_end_ns``). At 175.7 mW the worst static drop is 1.75% (12.3 mV) against the 2.0% limit, on release 1.1's grid, where release 1.1 read 1.70% at 176.5 mW. The configuration's whole run, with its record rows, has not been made. The release run of 1.3 makes it.
+
+Open
+----
+
+* ``qlb_slice_lp_bist`` has passed only its power and drop checks. Its other checks read the same layout and files as ``qlb_slice_lp``, which passed them, but its whole run and its rows in ``runs/signoff.csv`` are left to the release run.
+* The own checks other than the hold-buffer, chain and SLVT figures quoted above, flat timing, the hand-off package and the supply-pin comparison have not run on the revision's layout.
+* The engine's sign-off record in the working tree's build was copied from the release 1.2 run, as said above.
+* The memory figures are estimates, because the memory's model is typical only and charges every clock edge whether the memory is enabled or not. A real memory draws less clock power while disabled, so the real saving is smaller.
