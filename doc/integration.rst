@@ -5,6 +5,52 @@ The chip carries eight copies of ``qlb_slice``, one per 200G port. Each copy is 
 
 The signed-off layout is the one that ``make layout`` builds at commit 1d86cac, with the array at the top of the core and an ECO stage after routing. Release 1.0 was signed off on it in the release run of commit c2d12f8 (``runs/release_1_0.rst``), which rebuilt it from a clean checkout into an empty build folder with the same DEF and GDS checksums at both levels, and ran the whole sign-off and the release bars of both levels on it. Figures taken from that layout name their run. "The release run" is that run. "The hand-off run" is the ``make handoff`` step of the release run, which wrote the package below, and its figures equal those of the earlier hand-off run on the same layout (``runs/handoff.rst``). The pin, band and bump tables are generated from the abstract of that layout. If the layout is rebuilt, you must run ``make handoff`` and ``make handoff-pins HANDOFF_PINS_RUN=...`` again and refresh every figure that names the hand-off run.
 
+Release 1.3: the low-power revision
+-----------------------------------
+
+The low-power revision (``qlb_slice_lp``) takes release 1.1's place in the chip. It has release 1.1's function cycle for cycle at 740.7 ps, and each memory is clocked through a clock gate of its own that opens only in the cycles in which the memory is enabled. Its package comes from ``make handoff-lp`` in ``build/handoff_lp/``. That package and the release 1.3 run have not been made yet, so the figures below come from the working tree's layout and sign-off runs (``runs/lowpower.rst``), and the timing views are not yet written.
+
+These are the same as in release 1.1:
+
+* the pins, their layers and order, and the outline (the revision's frozen check against release 1.1's final layout),
+* the bumps, the M9 straps under them, the inner grid and the M7 bands open for the chip's buses,
+* the function at every port, cycle for cycle (the lock-step simulation against release 1.1), the decision table, the configuration operations, the rate of one lookup every 4 cycles and the 31-cycle latency,
+* the port budgets, the modes and the constraints, the clocks and resets, the TAP instructions and the BIST procedure,
+* the engine, which is release 1.0's.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Revision
+   * - IDCODE
+     - 32'h1001_0001
+     - 32'h3001_0001
+   * - scan chains
+     - release 1.1's definition, 403 or 404 flops a chain
+     - the revision's definition (``doc/scan/qlb_slice_lp_chains.txt``), 403 or 404 flops a chain, 29 lockup latches
+   * - timing views
+     - release 1.1's Liberty at SS, TT and FF
+     - the revision's own, written from its layout (``make handoff-lp``)
+   * - power on the workload and the BIST run (TT, power comparison)
+     - 140.4 mW and 115.2 mW
+     - 58.8 mW and 115.2 mW
+   * - sign-off's power on the workload (1.5 mW a memory, engines at their own run)
+     - 176.5 mW
+     - 98.5 mW
+   * - the greater power, and the drop at it
+     - the workload, 1.70% at 176.5 mW
+     - the BIST run, 1.75% at 175.7 mW (0.98% at the workload's 98.5 mW)
+
+The BIST run is now the greater power, because it enables all 24 memories in every cycle of the march, so budget the chip's supply for a slice in BIST at release 1.1's figure. The drop at the BIST run's power is signed off by the configuration ``qlb_slice_lp_bist``. Pick the scan chain definition and the patterns by the IDCODE, and use the revision's own Liberty views for chip timing.
+
+In scan shift ``scan_en`` holds every memory's clock gate open. In capture the gates follow each memory's enable, as in function, and their checks are timed in the capture mode.
+
+The saving in the memories is what the memory's model charges for a clock edge, 1.345 pJ whether the memory is enabled or not. A real memory draws less clock power while disabled than this model charges, so the real saving is smaller than these figures show.
+
 Release 1.2: two speed grades
 -----------------------------
 

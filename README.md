@@ -12,6 +12,35 @@ Release 1.2 holds two grades: the 1.35 GHz grade, release 1.1's layout unchanged
 
 **Signed off and released (release 1.2 run):** 1.35 GHz: `qlb_engine` SIGNOFF PASS (28 checks) and `qlb_slice_eco1` SIGNOFF PASS (30 checks); 1.50 GHz: `qlb_engine_1500` SIGNOFF PASS (26 checks) and `qlb_slice_1500` SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF, with the frozen check against release 1.1's final layout). All four then passed the sign-off command's release bars (`make release`, nothing open, the lock and the record check among them): 28, 31, 27 and 31 checks. Excerpts: `runs/excerpts/*_1_2_*.txt`. `signoff/pending` is empty. Release 1.2 is tagged `v1.2` on commit 2b014ec, the commit of the grade's sign-off and of the release bars.
 
+### The low-power revision (release 1.3, in progress)
+
+The low-power revision (level `qlb_slice_lp`, interface specification revision 1.3, IDCODE 32'h3001_0001) is release 1.1's function at 740.7 ps, cycle for cycle, in release 1.1's outline and pins, with each of the 24 memories clocked through a clock gate of its own on the enable that drives its `ce_in`. The engine is release 1.0's. It is built from release 1.1's sources with the patches in `lowpower/`, on the release flow with the settings of `flow/revision_lp.tcl` and the constraints of `constraints/slice_lp` (`doc/plan.rst`, section Low power 1350; `runs/lowpower.rst`). The release 1.3 run, from a clean checkout with `make release-1.3`, has not been made, so the revision is not released. The figures below come from the working tree's build at commit 1de5d4f (layout run 3 of `runs/lowpower.rst`).
+
+**Signed off in the working tree:** `qlb_slice_lp` SIGNOFF PASS (30 checks, every mode at SS, TT and FF, with the frozen check against release 1.1's final layout), `runs/excerpts/qlb_slice_lp_signoff.txt`. `qlb_slice_lp_bist` has passed its power and drop checks only (`--only power,ir`). The engine's record in that build is the release 1.2 run's, on an engine with the same checksums.
+
+| Target | Limit | Release 1.1 (release 1.2 run) | Revision (working tree) |
+|---|---|---|---|
+| sign-off's power on the workload (TT, 1.5 mW a memory, engines at their own run) | at most 110 mW | 176.5 mW | 98.49 mW |
+| power at TT, workload and BIST run, power comparison | - | 140.4 mW and 115.2 mW | 58.8 mW and 115.2 mW |
+| memory clock, workload (power breakdown) | - | 87.2 mW | 6.7 mW |
+| `clk` setup slack at SS, all modes | at least 0 | +26.7 ps | +33.9 ps |
+| hold slack at FF | at least 0 | +14.0 ps | +13.4 ps |
+| memory gates' enables at SS (`make memory-gates-lp`) | at least 0 in every mode | - | +91.3 ps func, +76.5 ps capture, +90.9 ps mbist |
+| static drop, slice | 2.0% | 1.70% at 176.5 mW | 0.98% at the workload's 98.5 mW, 1.75% at the BIST run's 175.7 mW |
+| SLVT share of all cells | at most 25% | 7.7% | 6.9% |
+| hold buffers, slice | under 7% of cell area | 3.13% | 3.37% |
+| cells in all levels | about 80,000 | 86,607 after synthesis, 101,851 after layout | 86,545 after synthesis, 102,268 after layout |
+| scan chains | 24 within 2 flops | 403 to 404 flops | 403 to 404 flops, 29 lockup latches |
+| cycle for cycle with release 1.1 | every output, every cycle | - | lock-step simulation, 12 of 12 bench runs (CI) |
+| bench, coverage, mutants | 90%, 85% and 70% of mutants | 16 of 16 | 16 of 16 bench items, 99.35% of lines and 99.66% of branches, mutants 28 of 30 and 16 of 20 (sign-off) |
+
+Open, with the reason:
+
+- The release 1.3 run has not been made. It rebuilds releases 1.0, 1.1 and 1.2 against their checksums, signs off `qlb_engine`, both configurations of the revision with the own checks, flat timing, power comparison and hand-off, and then the release bars of all three (`make release-1.3`).
+- `qlb_slice_lp_bist` has run only its power and drop checks, and has no rows in `runs/signoff.csv` yet.
+- On the revision's layout the scan shift and reset simulations, the BIST select paths, the floorplan check, flat timing, the hand-off package and the supply-pin comparison have not run. The integration notes of the revision give only what has been measured.
+- The memory figures are estimates: the memory's model is typical only and charges every clock edge whether the memory is enabled or not, so a real memory saves less.
+
 ### The 1.50 GHz grade
 
 The grade is release 1.1's function at 666.6 ps, cycle for cycle, with the IDCODE 32'h2001_0001. It is built from release 1.1's sources with the patches in `grade1500/` (the IDCODE, the bench's expected IDCODE, the design descriptions at 0.6666 ns, and nine RTL timing patches that add no cycle), on the release flow with the settings of `flow/grade_1500.tcl` and the constraints of `constraints/*_1500` (`doc/plan.rst`, section Grade 1500; `runs/grade1500.rst`). The clean build of the release run gave a different slice layout from the working tree's earlier build of the grade, with the same synthesis; the release run's layout is the grade's, and the cause of the difference was not traced (`runs/release_1_2.rst`, section Layout).
@@ -127,6 +156,13 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | `make signoff-1500`, `make release-1500` | the grade's sign-off of both levels with its own checks, flat timing, power, hand-off and the supply-pin comparison, and its release bars; `make signoff` and `make release` include them |
 | `make own-checks-1500`, `make flat-timing-1500`, `make power-compare-1500`, `make handoff-1500`, `make pictures-1500` | the own checks, flat timing, power comparison, hand-off package (`build/handoff_1500/`) and pictures of the grade |
 | `make what-if-1500`, `make grade-constraints` | release 1.1's layout timed at the grade's period, by class, and the check that the grade's constraints differ from the release's only where the period enters |
+| `make lowpower-sources`, `make bench-lp`, `make lockstep-lp` | the revision's source copy in `build/lowpower/src` (release 1.1's sources, `eco/*.patch` and `lowpower/*.patch`), its bench, coverage and mutants, and the lock-step simulation against release 1.1 (`make lockstep-lp-case` plants a one-cycle delay that must fail) |
+| `make layout-lp`, `make equivalence-lp`, `make mutant-proofs-lp` | synthesis and layout of the revision's slice into `build/slice_lp` on release 1.0's engine, equivalence of its netlist with the revision's RTL, and the surviving-mutant proofs on its copy |
+| `make signoff-lp`, `make release-lp` | the revision's sign-off in both configurations (`qlb_slice_lp` on the workload, `qlb_slice_lp_bist` on the BIST run), with its own checks, flat timing, the memory gates' enable timing, the power comparison and breakdown before and after, the hand-off package (`build/handoff_lp/`) and the supply-pin comparison, and its release bars |
+| `make release-1.3` | the release 1.3 run: every earlier layout rebuilt against its checksums, the engine signed off, then `make signoff-lp` and the release bars of the engine and both configurations |
+| `make power-breakdown-eco1`, `make power-breakdown-lp` | power by kind and by unit on the power comparison's activity (`make power-before-lp` runs release 1.1's comparison and breakdown in a folder of its own) |
+| `make release-1.2-layout`, `make stamp-cases` | the grade's layouts checked against the release 1.2 run's checksums, and the planted changes that each layout stamp must follow |
+| `make signoff-CONFIGURATION [ONLY=CHECKS]`, `make prerequisites-CONFIGURATION` | one configuration's sign-off after everything it reads has been built, or its short list of checks in a copy of the tree with an empty build folder |
 | `tb/run_bench.sh` | every run of the top-level testbench in Verilator |
 
 Put `build/` where you like (it may be a link to a cache folder); nothing in it is committed.
@@ -151,3 +187,6 @@ Put `build/` where you like (it may be a link to a cache folder); nothing in it 
 | `runs/release_1_1.rst` | the release 1.1 run: commands, verdicts, figures and step times |
 | `runs/grade1500_paths.rst` | release 1.1's layout at the grade's period, its failing endpoints by class |
 | `runs/grade1500.rst` | the grade's engine and slice runs, from the first layout to the one signed off |
+| `runs/release_1_2_checksums.rst` | the grade's layouts rebuilt from clean against the release 1.2 run |
+| `runs/power_breakdown_1_1.rst` | where release 1.1's power goes, by kind and by unit, and the estimate of each cut |
+| `runs/lowpower.rst` | the low-power revision's layouts and sign-off runs in the working tree |
