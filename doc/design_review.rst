@@ -184,16 +184,16 @@ Release 1.3 is a low-power implementation of the 1.35 GHz slice with release 1.1
      - Only releases 1.0 and 1.1 had layout checksums, and a clean build of the 1.50 GHz grade gave a different layout from its build in the working tree, because the stamps did not follow the scripts under ``flow/common``. A change that the revision made to a shared stage script would have changed the earlier layouts unseen.
      - medium
      - A flow change for the revision is a setting whose default keeps the released behaviour. The grade's layouts get checksums from a clean rebuild, each stamp follows every script that its stage reads, CI compares the checksums of every earlier layout that it builds, and the release run stops on a difference.
-     - CI's comparison of the layouts of releases 1.0, 1.1 and 1.2 with their checksums; a change planted in a shared script, which must rerun the stages that read it
+     - CI's comparison of the layouts of releases 1.0, 1.1 and 1.2 with their checksums (``release-1.1-layout`` and ``release-1.2-layout``); ``make stamp-cases``, in which a change planted in a shared script must make stale exactly the stamps of the stages that read it
    * - P3
      - A gate's enable must arrive one gate delay and the gate's setup earlier than ``ce_in`` needs it. The server-table enables come from the engines' done and server ID through the engine select, late and behind hold buffers, and cannot be formed a stage earlier without changing the engine.
      - medium
      - Where a gate's clock-gating check fails, its enable may be a superset of ``ce_in`` formed a cycle ahead in the top. ``ce_in`` stays exact.
-     - the gates' clock-gating checks in every mode at SS; the lock-step simulation against release 1.1 (``make lockstep-lp``, 12 of 12 bench runs without a mismatch, and ``make lockstep-lp-case``, which delays ``dec_valid`` by a cycle and must fail)
+     - the gates' clock-gating checks in every mode at SS (sign-off's slack check, and ``make memory-gates-lp``: worst +91.3 ps in function, +76.5 ps in capture and +90.9 ps in BIST on the working tree's layout, so no gate needed the superset); the lock-step simulation against release 1.1 (``make lockstep-lp``, 12 of 12 bench runs without a mismatch, and ``make lockstep-lp-case``, which delays ``dec_valid`` by a cycle and must fail)
    * - P4
      - The plan said that the memories' gates are forced open in capture, but their test enable is ``scan_en``, which is low in capture.
      - low
      - In capture the gates follow ``ram_ce``, and their clock-gating checks are timed in the capture mode.
-     - sign-off's timing in the ``capture`` mode; the test part of the plan (design plan, section Low power 1350) and the integration notes
+     - sign-off's timing in the ``capture`` mode and ``make memory-gates-lp`` in capture; the test part of the plan (design plan, section Low power 1350) and the integration notes
 
 The revision's plan was also checked and found sound in these points: the memories' power of 87.2 mW on their clock pins and 3.1 mW of leakage against the 90.5 mW measured, about 97 mW of workload power in sign-off's terms with the gates against the goal of 110 mW, about 175 mW on the BIST run at a drop of about 1.69% on release 1.1's grid, read data held by the wrapper's register, the first access after the enable rises, the BIST compare and status, scan shift with no flop on the memory clock branches, the memory paths' margin at 740.7 ps, the SLVT and hold-buffer shares, and CI's time.
