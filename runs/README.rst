@@ -354,3 +354,10 @@ Release 1.2
 
 * ``release_1_2.rst``: the release 1.2 run on a clean clone, commit c93e016 and then 2b014ec, with both grades: ``qlb_engine`` and ``qlb_slice_eco1`` SIGNOFF PASS in sign-off (28 and 30 checks) with release 1.1's figures, and ``qlb_engine_1500`` and ``qlb_slice_1500`` SIGNOFF PASS in sign-off (26 and 30 checks): the grade's slice at setup +18.6 ps, hold +14.1 ps, drop 1.75% and 1.70% at 197.9 mW, on a clean build whose layout differs from the working tree's run 7. The release bars then passed on all four: 28, 31, 27 and 31 checks. Excerpts in ``excerpts/*_1_2_*.txt``; the grade's working-tree excerpts keep their names.
 * CI beside the run: a clean clone of commit c93e016 with an empty HOME passed 26 of 26 steps in 2,663 s, and one of commit d1ce33c, with the grade's mutant proofs added, 27 of 27 in 2,705 s.
+
+Low power 1350
+--------------
+
+* ``power_breakdown_1_1.rst``: release 1.1's power by kind and by unit on the workload (140.4 mW) and the BIST run (115.2 mW) at TT, reconciled with the power comparison and with sign-off's 176.5 mW, and the estimate of each cut: the memory clock gates 80.5 mW off the workload, the top's rarely loaded registers about 7.4 mW more.
+* ``lowpower.rst``: the revision's three layout runs (the memory gate as ``ICGx2`` on the leaf net, ``ICGx2`` one level up, and ``ICGx5`` on the leaf net, which was kept: setup +28.6 ps, hold buffers 3.37%), the first sign-off run of ``qlb_slice_lp`` (30 checks passed, only the record open for want of rows), the second (SIGNOFF PASS, 30 checks, 98.49 mW, setup +33.9 ps, hold +13.4 ps; ``excerpts/qlb_slice_lp_signoff.txt``), the power by kind before and after, and the BIST configuration's power and drop checks (175.7 mW, 1.75%), all in the working tree.
+* CI: a clean clone of commit 70979c9 with an empty HOME ran 44 steps in 2,921 s, 41 passing. The clean-folder prerequisites of both revision configurations and the revision's layout step failed at ``No rule to make target 'build/slice_lp/routed.spef'``, which the next commit fixed.
