@@ -1,7 +1,7 @@
 Checksums of release 1.2's grade
 ================================
 
-This record gives the grade's layout its checksums, ``grade1500/release_1_2.sha256``, which ``make release-1.2-layout`` checks as ``make release-1.0-layout`` and ``make release-1.1-layout`` check theirs. You cannot compare them with the release 1.2 run directly: that run's build folder and its hand-off manifest were not kept, so no checksum of its GDS or DEF survives. Three things of that run do survive, and the rebuild below was held against all three.
+This record gives the grade's layout its checksums, ``grade1500/release_1_2.sha256``, which ``make release-1.2-layout`` checks as ``make release-1.0-layout`` and ``make release-1.1-layout`` check theirs. The rebuild below was first held against three things of the release 1.2 run that the repository keeps. The run's build folder, with the grade's hand-off manifest, was later found still on the machine's build cache, and its checksums were compared too (section Release 1.2 run's manifest).
 
 Sources of the checksums
 ------------------------
@@ -30,19 +30,19 @@ A clone of commit 7d5466d, the first with the new stamps, with an empty build fo
    * - ``engine_1500/final.def``
      - e74873f9...
      - e74873f9...
-     - not kept
+     - e74873f9...
    * - ``engine_1500/final.gds``
      - 5eaa7c7a...
      - 5eaa7c7a...
-     - not kept
+     - 5eaa7c7a...
    * - ``slice_1500/final.def``
      - 7cae5073...
      - 7cae5073...
-     - not kept
+     - 7cae5073...
    * - ``slice_1500/final.gds``
      - 4dbca992...
      - 4dbca992...
-     - not kept
+     - 4dbca992...
    * - ``slice_1500/scan_chains.txt``
      - equal to the committed file
      - equal to the committed file
@@ -100,6 +100,10 @@ Reading the stage scripts found the first four rows and the engine's GDS. Holdin
 Not checked
 -----------
 
-* The release run's own checksums of the GDS and DEF files, which were not kept.
 * The first rebuild ran at 7d5466d, before the route's parasitics and the engine's netlist joined the stamps. Neither changes an input of a layout, and the second build had both.
 * The picture was drawn from the first rebuild alone.
+
+Release 1.2 run's manifest
+--------------------------
+
+The grade's hand-off manifest of the release 1.2 run names commit 2b014ec and lists ``engine/qlb_engine.gds`` with 5eaa7c7a... and ``slice/qlb_slice.gds`` with 4dbca992..., the checksums above. The manifest lists no DEF, so the DEFs were compared with the files of that run's build folder: ``slice_1500/final.def`` 7cae5073... and ``engine_1500/final.def`` e74873f9..., again the checksums above. The grade's layouts therefore rebuild exactly, and ``grade1500/release_1_2.sha256`` holds the release run's checksums.
