@@ -46,7 +46,7 @@ Every run used ``make layout-lp THREADS=4``. Each layout took 8 to 11 minutes fr
 
 Release 1.1's layout has its memory pins 4.0 ps after the flops' mean and 3.13% of hold buffers. In run 1 the gate (``ICGx2``, the registers' gate cell) took 79.5 ps from its clock pin to the memory at SS, against about 45 ps for release 1.1's memory clock buffer, so the memories were clocked late and hold repair on their inputs added about 1,000 buffers. Run 2 fed each gate one tree level higher. That brought the mean back by 25 ps but doubled the spread over the memories, since the higher nets are longer, and cost 11 ps of final setup. Run 3 kept the leaf feed and gave each memory a stronger gate, ``ICGx5`` (``qlb_memory_clock_gate``), which drives the memory pin's 30 fF in about half the time. Run 3 is the revision's layout, and the setting for the higher feed was not kept.
 
-Run 3's final layout has the checksums fa88892b... (``final.def``) and d65161d0... (``final.gds``). Every sign-off run below read exactly these files, as their reports' input lists show. The stamp changes of the same day made make rebuild the layout once more from the floorplan in the same build, before the second sign-off run read it, and the rebuild gave the same final DEF and GDS, byte for byte.
+Run 3's final layout has the checksums fa88892b... (``final.def``) and d65161d0... (``final.gds``). Every sign-off run below read exactly these files, as their reports' input lists show. The stamp changes of the same day made make rebuild the layout once more from the floorplan in the same build while the second sign-off run was in progress (make power-compare-lp started it), and the rebuild gave the same final DEF and GDS, byte for byte.
 
 Global routing of every run ended with one or two tracks over on one or two gcell edges, as release 1.0's slice does, and detailed routing was clean each time (router violations 0 in sign-off).
 
