@@ -136,7 +136,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci`, which runs the benches, coverage and mutants of the release and of the patched copy beside synthesis, layout of both levels to GDS and the ECO stage, then flow slack, early sign-off, floorplan check, cells, equivalence of both levels and of the ECO's netlist with the patched RTL, the own checks and their failure cases, and the surviving-mutant proofs of both source trees, in groups side by side, and the 1.50 GHz grade as a group of its own (its constraint, what-if, supply-pin and lock-step failure cases, bench, lock-step simulation, synthesis, layout of both levels, equivalence and mutant proofs) beside them; 2,705 s (27 of 27 steps, the grade's group ending last) on a clean clone of commit d1ce33c with an empty HOME, beside the release 1.2 run on the same machine, and 1,585 s for the 26 steps of commit b8c0cd5 with only hand-off and power runs beside it; the commits after d1ce33c change the grade's make dependencies, documents and run records. Release 1.1's commit took 1,339 s for its 15 steps |
+| `.ci/run` | the test command: a clean build and `make ci`, which runs in groups side by side the stamp cases, the benches, coverage and mutants of the release, the patched copy, the 1.50 GHz grade and the low-power revision, their lock-step simulations and mutant proofs, synthesis and layout of every level with the checksums of releases 1.0, 1.1 and 1.2, flow slack, early sign-off, floorplan check, cells, equivalence of every layout's netlist, the own checks and their failure cases, and, at a lower priority, the sign-off prerequisites of every configuration with a short list of checks, each in a copy of the tree with an empty build folder. A clean clone of commit 70979c9 with an empty HOME took 2,921 s for 44 steps, 41 passing: the revision's layout and both of its prerequisite steps stopped on a missing make rule, fixed in commit e27dc6e. The run of e27dc6e had passed every step it had finished after 3,224 s (see the closing section of `runs/README.rst`). Earlier: 2,705 s for the 27 steps of commit d1ce33c |
 | `make synth layout` | synthesis and every layout stage of both levels of release 1.0, each rerun only when its inputs' content changes |
 | `make eco1` | checks the 1.0 layout against the release run's checksums (`eco/release_1_0.sha256`), synthesizes the patched RTL, computes the patch and runs the ECO stage and its finish into `build/eco1/` |
 | `make bench-eco1`, `make mutant-proofs-eco1` | the bench, coverage and mutants, and the mutant proofs, on the patched copy of the sources (`make eco1-sources` writes it from `eco/*.patch`) |
