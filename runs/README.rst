@@ -361,3 +361,4 @@ Low power 1350
 * ``power_breakdown_1_1.rst``: release 1.1's power by kind and by unit on the workload (140.4 mW) and the BIST run (115.2 mW) at TT, reconciled with the power comparison and with sign-off's 176.5 mW, and the estimate of each cut: the memory clock gates 80.5 mW off the workload, the top's rarely loaded registers about 7.4 mW more.
 * ``lowpower.rst``: the revision's three layout runs (the memory gate as ``ICGx2`` on the leaf net, ``ICGx2`` one level up, and ``ICGx5`` on the leaf net, which was kept: setup +28.6 ps, hold buffers 3.37%), the first sign-off run of ``qlb_slice_lp`` (30 checks passed, only the record open for want of rows), the second (SIGNOFF PASS, 30 checks, 98.49 mW, setup +33.9 ps, hold +13.4 ps; ``excerpts/qlb_slice_lp_signoff.txt``), the power by kind before and after, and the BIST configuration's power and drop checks (175.7 mW, 1.75%), all in the working tree.
 * CI: a clean clone of commit 70979c9 with an empty HOME ran 44 steps in 2,921 s, 41 passing. The clean-folder prerequisites of both revision configurations and the revision's layout step failed at ``No rule to make target 'build/slice_lp/routed.spef'``, which the next commit fixed.
+* CI after the fix: a clean clone of commit e27dc6e with an empty HOME had passed every step that had ended by 3,995 s, the revision's layout, equivalence and the clean-folder prerequisites of ``qlb_slice_lp`` among them; the last step, the prerequisites of ``qlb_slice_lp_bist``, was still running when this row was written.

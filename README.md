@@ -136,7 +136,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci`, which runs in groups side by side the stamp cases, the benches, coverage and mutants of the release, the patched copy, the 1.50 GHz grade and the low-power revision, their lock-step simulations and mutant proofs, synthesis and layout of every level with the checksums of releases 1.0, 1.1 and 1.2, flow slack, early sign-off, floorplan check, cells, equivalence of every layout's netlist, the own checks and their failure cases, and, at a lower priority, the sign-off prerequisites of every configuration with a short list of checks, each in a copy of the tree with an empty build folder. A clean clone of commit 70979c9 with an empty HOME took 2,921 s for 44 steps, 41 passing: the revision's layout and both of its prerequisite steps stopped on a missing make rule, fixed in commit e27dc6e. The run of e27dc6e had passed every step it had finished after 3,224 s (see the closing section of `runs/README.rst`). Earlier: 2,705 s for the 27 steps of commit d1ce33c |
+| `.ci/run` | the test command: a clean build and `make ci`, which runs in groups side by side the stamp cases, the benches, coverage and mutants of the release, the patched copy, the 1.50 GHz grade and the low-power revision, their lock-step simulations and mutant proofs, synthesis and layout of every level with the checksums of releases 1.0, 1.1 and 1.2, flow slack, early sign-off, floorplan check, cells, equivalence of every layout's netlist, the own checks and their failure cases, and, at a lower priority, the sign-off prerequisites of every configuration with a short list of checks, each in a copy of the tree with an empty build folder. A clean clone of commit 70979c9 with an empty HOME took 2,921 s for 44 steps, 41 passing: the revision's layout and both of its prerequisite steps stopped on a missing make rule, fixed in commit e27dc6e. A clean clone of e27dc6e had passed every one of its 44 steps that had ended by 3,995 s, the revision's layout, equivalence and `prerequisites-qlb_slice_lp` among them; `prerequisites-qlb_slice_lp_bist`, the last, was still running when these figures were written. Earlier: 2,705 s for the 27 steps of commit d1ce33c |
 | `make synth layout` | synthesis and every layout stage of both levels of release 1.0, each rerun only when its inputs' content changes |
 | `make eco1` | checks the 1.0 layout against the release run's checksums (`eco/release_1_0.sha256`), synthesizes the patched RTL, computes the patch and runs the ECO stage and its finish into `build/eco1/` |
 | `make bench-eco1`, `make mutant-proofs-eco1` | the bench, coverage and mutants, and the mutant proofs, on the patched copy of the sources (`make eco1-sources` writes it from `eco/*.patch`) |
