@@ -96,6 +96,10 @@ SLICE_SOURCES ?= .
 SLICE_CHAINS_STAGE ?= place
 # The grade's constraints lie in folders named with this suffix.
 CONSTRAINTS_SUFFIX ?=
+# Each level's constraints folder; a revision of the slice alone keeps the engine's
+CONSTRAINTS_SUFFIX_slice = $(CONSTRAINTS_SUFFIX)
+ENGINE_CONSTRAINTS_SUFFIX ?= $(CONSTRAINTS_SUFFIX)
+CONSTRAINTS_SUFFIX_engine = $(ENGINE_CONSTRAINTS_SUFFIX)
 # Settings of the timing scripts that read a slice build
 CHECK_SETTINGS = ENGINE_BUILD=$(ENGINE_BUILD) ENGINE_VIEWS=$(ENGINE_BUILD)/views CONSTRAINTS_DIR=constraints/slice$(CONSTRAINTS_SUFFIX)
 ENGINE_BUILD ?= $(BUILD)/engine
@@ -486,7 +490,7 @@ handoff-files: handoff-inputs
 	@cp $(ENGINE_BUILD)/final.spef $(HANDOFF)/engine/qlb_engine.spef
 	@cp $(ENGINE_BUILD)/views/qlb_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_BUILD)/views/qlb_engine_$(corner).lib) $(HANDOFF)/engine/
 	@$(foreach level,$(LEVELS),cp $(SIGNOFF_DIR)/sdc.tcl $(HANDOFF)/$(level)/constraints/ && \
-	  for file in constraints/$(level)$(CONSTRAINTS_SUFFIX)/*.sdc; do \
+	  for file in constraints/$(level)$(CONSTRAINTS_SUFFIX_$(level))/*.sdc; do \
 	    sed 's|^source $(SIGNOFF_DIR)/sdc.tcl$$|source [file join [file dirname [info script]] sdc.tcl]|' $$file \
 	      > $(HANDOFF)/$(level)/constraints/$$(basename $$file); \
 	  done && \

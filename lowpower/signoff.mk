@@ -4,7 +4,7 @@
 # The own checks, flat timing, power, pictures and the hand-off read the revision's build and
 # sources with release 1.0's engine.
 LOWPOWER_VIEW = SLICE_BUILD=$(BUILD)/slice_lp SLICE_LEVEL=slice_lp SLICE_SOURCES=$(LOWPOWER_SOURCE) SLICE_CHAINS_STAGE=place \
-  ENGINE_BUILD=$(BUILD)/engine CONSTRAINTS_SUFFIX=_lp \
+  ENGINE_BUILD=$(BUILD)/engine CONSTRAINTS_SUFFIX=_lp ENGINE_CONSTRAINTS_SUFFIX= \
   CHECKS_DIR=$(BUILD)/slice_lp/checks POWER_DIR=$(BUILD)/slice_lp/power POWER_RECORD=$(BUILD)/slice_lp/signoff_record \
   HANDOFF=$(BUILD)/handoff_lp HANDOFF_WORK=$(BUILD)/handoff_lp_work PICTURES=$(BUILD)/pictures_lp \
   POWER_SIGNOFF_ROW=qlb_slice_lp
@@ -74,33 +74,63 @@ SIGNOFF_LEVELS_qlb_slice_lp_bist = qlb_engine
 SIGNOFF_OUT_qlb_slice_lp = $(BUILD)/slice_lp/signoff_record
 SIGNOFF_OUT_qlb_slice_lp_bist = $(BUILD)/slice_lp/signoff_bist_record
 
-.PHONY: signoff-lp release-lp
+.PHONY: signoff-lp signoff-lp-checks release-lp
+# The BIST configuration's run and the own checks read the workload run's record and nothing
+# that the other writes, so they run side by side, each with a log of its own. Only one sign-off
+# run goes at a time.
+LOWPOWER_LOGS = $(BUILD)/slice_lp/logs
 signoff-lp:
 	$(MAKE) equivalence-lp cells-lp
 	$(MAKE) signoff-qlb_slice_lp
-	$(MAKE) signoff-qlb_slice_lp_bist
-	$(if $(ONLY),,$(MAKE) own-checks-lp flow-slack-lp flat-timing-lp memory-gates-lp)
-	$(if $(ONLY),,$(MAKE) power-compare-lp)
-	$(if $(ONLY),,$(MAKE) power-breakdown-lp power-before-lp)
-	$(if $(ONLY),,$(MAKE) handoff-lp)
-	$(if $(ONLY),,$(MAKE) supply-pins-lp)
+	$(if $(ONLY),$(MAKE) signoff-qlb_slice_lp_bist,$(call side_by_side,signoff-qlb_slice_lp_bist,signoff-lp-checks))
+
+signoff-lp-checks:
+	$(MAKE) own-checks-lp flow-slack-lp flat-timing-lp memory-gates-lp
+	$(MAKE) power-compare-lp
+	$(MAKE) power-breakdown-lp power-before-lp
+	$(MAKE) handoff-lp
+	$(MAKE) supply-pins-lp
+
+# Two targets side by side, each logged in LOWPOWER_LOGS; fails if either fails, and shows the
+# end of the failing log
+side_by_side = mkdir -p $(LOWPOWER_LOGS) && \
+  echo "side by side: $(1) and $(2), from $$(date -u +%T)" && \
+  { $(MAKE) --no-print-directory $(1) > $(LOWPOWER_LOGS)/$(1).log 2>&1; echo $$? > $(LOWPOWER_LOGS)/$(1).status; } & \
+  { $(MAKE) --no-print-directory $(2) > $(LOWPOWER_LOGS)/$(2).log 2>&1; echo $$? > $(LOWPOWER_LOGS)/$(2).status; } & \
+  wait; status=0; for target in $(1) $(2); do \
+    echo "side by side: $$target exit $$(cat $(LOWPOWER_LOGS)/$$target.status), log $(LOWPOWER_LOGS)/$$target.log, at $$(date -u +%T)"; \
+    grep -E '^(SIGNOFF|[a-z -]+: (PASS|FAIL))' $(LOWPOWER_LOGS)/$$target.log | tail -n 40; \
+    [ "$$(cat $(LOWPOWER_LOGS)/$$target.status)" = 0 ] || { tail -n 40 $(LOWPOWER_LOGS)/$$target.log; status=1; }; \
+  done; exit $$status
 
 release-lp: lowpower-sources
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp.toml --out $(BUILD)/slice_lp/release_record
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp_bist.toml --out $(BUILD)/slice_lp/release_bist_record
 
 # Release 1.3 from a clean checkout
-# Every earlier layout is rebuilt first and must have its release run's checksums. The engine is
-# signed off before the revision, whose levels check and power read its report, and the release
-# bars follow on the engine and both configurations.
-.PHONY: release-1.3
-release-1.3:
+# Every earlier layout is rebuilt first and must have its release run's checksums: releases 1.0
+# and 1.1 followed by the revision's layout, which takes release 1.0's engine, beside the 1.50 GHz
+# grade. The engine is signed off before the revision, whose levels check and power read its
+# report, and the release bars follow on the engine and both configurations.
+.PHONY: release-1.3 release-1.3-layouts release-1.3-grade
+release-1.3-layouts:
 	$(MAKE) synth layout eco1 release-1.1-layout
+	$(MAKE) layout-lp equivalence-lp cells-lp
+
+release-1.3-grade:
 	$(MAKE) grade-sources layout-1500 release-1.2-layout
+
+release-1.3:
+	@echo "release 1.3: start at $$(date -u +%T), commit $$(git rev-parse HEAD)"
+	@$(call side_by_side,release-1.3-layouts,release-1.3-grade)
+	@echo "release 1.3: engine sign-off from $$(date -u +%T)"
 	$(MAKE) signoff-qlb_engine
+	@echo "release 1.3: revision sign-off from $$(date -u +%T)"
 	$(MAKE) signoff-lp
+	@echo "release 1.3: release bars from $$(date -u +%T)"
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/release_record
 	$(MAKE) release-lp
+	@echo "release 1.3: end at $$(date -u +%T)"
 
 # Continuous integration of the revision
 # The bench, lock-step pair, proofs and synthesis run from the start. The layout takes release
