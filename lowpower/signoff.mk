@@ -93,8 +93,8 @@ signoff-lp-checks:
 
 # Two targets side by side, each logged in LOWPOWER_LOGS; fails if either fails, and shows the
 # end of the failing log
-side_by_side = mkdir -p $(LOWPOWER_LOGS) && \
-  echo "side by side: $(1) and $(2), from $$(date -u +%T)" && \
+side_by_side = mkdir -p $(LOWPOWER_LOGS) || exit 1; \
+  echo "side by side: $(1) and $(2), from $$(date -u +%T)"; \
   { $(MAKE) --no-print-directory $(1) > $(LOWPOWER_LOGS)/$(1).log 2>&1; echo $$? > $(LOWPOWER_LOGS)/$(1).status; } & \
   { $(MAKE) --no-print-directory $(2) > $(LOWPOWER_LOGS)/$(2).log 2>&1; echo $$? > $(LOWPOWER_LOGS)/$(2).status; } & \
   wait; status=0; for target in $(1) $(2); do \
