@@ -135,5 +135,28 @@ release-1.3:
 # Continuous integration of the revision
 # The bench, lock-step pair, proofs and synthesis run from the start. The layout takes release
 # 1.0's engine, so it follows the release layouts of CI's layout group.
-CI_LOWPOWER := bench-lp lockstep-lp-case lockstep-lp mutant-proofs-lp power-breakdown-cases synth-lp
+CI_LOWPOWER := bench-lp lockstep-lp-case lockstep-lp mutant-proofs-lp power-breakdown-cases liberty-compare-cases synth-lp
 CI_LOWPOWER_LAYOUT := layout-lp equivalence-lp
+
+# Port timing of the revision's Liberty views against release 1.1's, corner by corner
+# Release 1.1's views are those that supply-pins-lp writes beside its abstract. The comparison is
+# a report for the integration notes: it fails only when it cannot read a view.
+LIBERTY_CASES := tests/cases/liberty
+LIBERTY_REFERENCE_DIR ?= $(dir $(SUPPLY_REFERENCE))
+liberty_compare = $(PYTHON) scripts/liberty_compare.py $(1) $(2) --label $(3)
+.PHONY: liberty-compare-lp liberty-compare-cases
+liberty-compare-lp:
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call liberty_compare,$(LIBERTY_REFERENCE_DIR)qlb_slice_$(corner).lib,\
+	  $(BUILD)/handoff_lp/slice/qlb_slice_$(corner).lib,$(corner)) && ) true
+
+liberty-compare-cases:
+	@echo "liberty compare: cases"
+	@mkdir -p $(CHECKS_DIR)/cases
+	@$(call expect_exit,$(call liberty_compare,$(LIBERTY_CASES)/reference.lib,$(LIBERTY_CASES)/reference.lib,same),0,liberty_same)
+	@grep -q 'same 3 tables in both views, 0 only in the earlier, 0 only in the new, 0 moved' $(CHECKS_DIR)/cases/liberty_same.log
+	@$(call expect_exit,$(call liberty_compare,$(LIBERTY_CASES)/reference.lib,$(LIBERTY_CASES)/moved.lib,moved),0,liberty_moved)
+	@grep -q 'moved 3 tables in both views, 0 only in the earlier, 0 only in the new, 1 moved more than 5 ps' $(CHECKS_DIR)/cases/liberty_moved.log
+	@$(call expect_exit,$(call liberty_compare,$(LIBERTY_CASES)/reference.lib,$(LIBERTY_CASES)/unclosed.lib,unclosed),2,liberty_unclosed)
+	@$(call expect_exit,$(call liberty_compare,$(LIBERTY_CASES)/reference.lib,$(LIBERTY_CASES)/no_related.lib,no_related),2,liberty_no_related)
+	@$(call expect_exit,$(call liberty_compare,$(LIBERTY_CASES)/reference.lib,$(LIBERTY_CASES)/missing.lib,missing),2,liberty_missing)
+	@echo "liberty compare: cases as expected"
