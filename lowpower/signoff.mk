@@ -136,7 +136,7 @@ release-1.3:
 # The bench, lock-step pair, proofs and synthesis run from the start. The layout takes release
 # 1.0's engine, so it follows the release layouts of CI's layout group.
 CI_LOWPOWER := bench-lp lockstep-lp-case lockstep-lp mutant-proofs-lp power-breakdown-cases liberty-compare-cases synth-lp
-CI_LOWPOWER_LAYOUT := layout-lp equivalence-lp
+CI_LOWPOWER_LAYOUT := layout-lp release-1.3-layout equivalence-lp
 
 # Port timing of the revision's Liberty views against release 1.1's, corner by corner
 # Release 1.1's views are those that supply-pins-lp writes beside its abstract. The comparison is
