@@ -50,9 +50,11 @@ power-breakdown-lp:
 	@$(MAKE) --no-print-directory power-breakdown $(LOWPOWER_VIEW)
 
 # Release 1.1's power, compared and broken down in a folder of its own
+# Release 1.1 is signed off by its own release run, not in this build, so the comparison with a
+# sign-off record's power is left out, and the summary says so.
 .PHONY: power-before-lp
 power-before-lp: $(ECO1)/final.odb
-	@$(MAKE) --no-print-directory power-compare $(ECO1_VIEW) POWER_DIR=$(POWER_BREAKDOWN_ECO1_DIR)
+	@$(MAKE) --no-print-directory power-compare $(ECO1_VIEW) POWER_DIR=$(POWER_BREAKDOWN_ECO1_DIR) POWER_RECORD=none
 	@$(MAKE) --no-print-directory power-breakdown-eco1
 
 # Supply pins against release 1.1's hand-off abstract

@@ -73,7 +73,7 @@ def main():
                         metavar=("NAME", "SIMULATION_LOG", "POWER_LOG", "TIMES"))
     parser.add_argument("--memories", type=int, default=24)
     parser.add_argument("--memory-extra-mw", type=float, default=1.5)
-    parser.add_argument("--record", required=True, help="sign-off record of the slice")
+    parser.add_argument("--record", required=True, help="sign-off record of the slice, or none")
     parser.add_argument("--period-ns", type=float, help="the clock period that the bench must have simulated")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
@@ -119,9 +119,16 @@ def main():
                 status = 1
 
     # Compare with the total of the sign-off IR check
-    logs = sorted(glob.glob(os.path.join(arguments.record, "ir", "*.log")))
-    totals = [(path, match.group(1)) for path in logs for match in [IR_TOTAL.search(read(path))] if match]
-    if not totals:
+    # "--record none" leaves the comparison out, for a layout that this build does not sign off
+    # (an earlier release, signed off by its own release run), and the summary says so.
+    if arguments.record == "none":
+        logs, totals = [], []
+    else:
+        logs = sorted(glob.glob(os.path.join(arguments.record, "ir", "*.log")))
+        totals = [(path, match.group(1)) for path in logs for match in [IR_TOTAL.search(read(path))] if match]
+    if arguments.record == "none":
+        lines.append("signoff_ir_total_mw not compared: no sign-off record named (--record none)")
+    elif not totals:
         lines.append(f"signoff_ir_total_mw not found in {os.path.join(arguments.record, 'ir')}")
         status = 1
     else:
