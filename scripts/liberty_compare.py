@@ -139,6 +139,18 @@ def main():
     biggest = sorted(changes, key=lambda change: -abs(change[0]))[:options.top]
     for delta, key, a, b in biggest:
         print(f"liberty compare: {label}{key[0]} from {key[1]} {key[2]} {key[3]}: {a:g} -> {b:g} ({delta:+.2f})")
+    # The largest change of each port or bus, so that function and test ports read apart
+    ports = {}
+    for delta, key, a, b in changes:
+        port = key[0].split("[")[0]
+        count, largest = ports.get(port, (0, None))
+        if largest is None or abs(delta) > abs(largest[0]):
+            largest = (delta, key)
+        ports[port] = (count + 1, largest)
+    for port in sorted(ports):
+        count, (delta, key) = ports[port]
+        print(f"liberty compare: {label}port {port}: {count} tables, largest change {delta:+.2f} "
+              f"at {key[0]} from {key[1]} {key[2]} {key[3]}")
     if changes:
         worst = biggest[0]
         print(f"liberty compare: {label}largest change {worst[0]:+.2f} at {worst[1][0]} {worst[1][2]} {worst[1][3]}")
