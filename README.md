@@ -159,7 +159,9 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | `make lowpower-sources`, `make bench-lp`, `make lockstep-lp` | the revision's source copy in `build/lowpower/src` (release 1.1's sources, `eco/*.patch` and `lowpower/*.patch`), its bench, coverage and mutants, and the lock-step simulation against release 1.1 (`make lockstep-lp-case` plants a one-cycle delay that must fail) |
 | `make layout-lp`, `make equivalence-lp`, `make mutant-proofs-lp` | synthesis and layout of the revision's slice into `build/slice_lp` on release 1.0's engine, equivalence of its netlist with the revision's RTL, and the surviving-mutant proofs on its copy |
 | `make signoff-lp`, `make release-lp` | the revision's sign-off in both configurations (`qlb_slice_lp` on the workload, `qlb_slice_lp_bist` on the BIST run), with its own checks, flat timing, the memory gates' enable timing, the power comparison and breakdown before and after, the hand-off package (`build/handoff_lp/`) and the supply-pin comparison, and its release bars |
-| `make release-1.3` | the release 1.3 run: every earlier layout rebuilt against its checksums, the engine signed off, then `make signoff-lp` and the release bars of the engine and both configurations |
+| `make release-1.3` | the release 1.3 run: releases 1.0 and 1.1 rebuilt against their checksums and then the revision's layout, beside the 1.50 GHz grade's layouts against theirs; the engine signed off; then `make signoff-lp`, in which the BIST configuration's sign-off runs beside the own checks, power comparison and hand-off, each logged in `build/slice_lp/logs/`; then the release bars of the engine and both configurations |
+| `make release-1.3-layout` | the revision's layout checked against the release 1.3 run's checksums (`lowpower/release_1_3.sha256`) |
+| `make liberty-compare-lp` | the revision's Liberty views against release 1.1's, table by table and port by port, at SS, TT and FF (after `make handoff-lp supply-pins-lp`; `make liberty-compare-cases` shows it failing on bad views) |
 | `make power-breakdown-eco1`, `make power-breakdown-lp` | power by kind and by unit on the power comparison's activity (`make power-before-lp` runs release 1.1's comparison and breakdown in a folder of its own) |
 | `make release-1.2-layout`, `make stamp-cases` | the grade's layouts checked against the release 1.2 run's checksums, and the planted changes that each layout stamp must follow |
 | `make signoff-CONFIGURATION [ONLY=CHECKS]`, `make prerequisites-CONFIGURATION` | one configuration's sign-off after everything it reads has been built, or its short list of checks in a copy of the tree with an empty build folder |
