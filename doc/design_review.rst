@@ -179,17 +179,17 @@ Release 1.3 is a low-power implementation of the 1.35 GHz slice with release 1.1
      - In an empty build folder the engine's sign-off report does not exist. The slice's levels check reads it and fails, and the slice's power, which counts each engine at the power of its own run, cannot be formed.
      - high
      - The release run signs off ``qlb_engine`` first, with its release bars, and then both configurations of the revision. ``make signoff-lp`` signs off the engine when its record is missing.
-     - the release 1.3 run from a clean checkout, with the engine's verdict in its record
+     - the release 1.3 run from a clean checkout (``runs/release_1_3.rst``): ``qlb_engine`` SIGNOFF PASS in the same build before both configurations, whose levels checks passed and whose power counted each engine at its run's 4.042 mW
    * - P2
      - Only releases 1.0 and 1.1 had layout checksums, and a clean build of the 1.50 GHz grade gave a different layout from its build in the working tree, because the stamps did not follow the scripts under ``flow/common``. A change that the revision made to a shared stage script would have changed the earlier layouts unseen.
      - medium
      - A flow change for the revision is a setting whose default keeps the released behaviour. The grade's layouts get checksums from a clean rebuild, each stamp follows every script that its stage reads, CI compares the checksums of every earlier layout that it builds, and the release run stops on a difference.
-     - CI's comparison of the layouts of releases 1.0, 1.1 and 1.2 with their checksums (``release-1.1-layout`` and ``release-1.2-layout``); ``make stamp-cases``, in which a change planted in a shared script must make stale exactly the stamps of the stages that read it
+     - CI's comparison of the layouts of releases 1.0, 1.1 and 1.2 with their checksums (``release-1.1-layout`` and ``release-1.2-layout``), and of the revision's with the release 1.3 run's (``release-1.3-layout``); the release 1.3 run, which rebuilt all three earlier releases with their checksums; ``make stamp-cases``, in which a change planted in a shared script must make stale exactly the stamps of the stages that read it
    * - P3
      - A gate's enable must arrive one gate delay and the gate's setup earlier than ``ce_in`` needs it. The server-table enables come from the engines' done and server ID through the engine select, late and behind hold buffers, and cannot be formed a stage earlier without changing the engine.
      - medium
      - Where a gate's clock-gating check fails, its enable may be a superset of ``ce_in`` formed a cycle ahead in the top. ``ce_in`` stays exact.
-     - the gates' clock-gating checks in every mode at SS (sign-off's slack check, and ``make memory-gates-lp``: worst +91.3 ps in function, +76.5 ps in capture and +90.9 ps in BIST on the working tree's layout, so no gate needed the superset); the lock-step simulation against release 1.1 (``make lockstep-lp``, 12 of 12 bench runs without a mismatch, and ``make lockstep-lp-case``, which delays ``dec_valid`` by a cycle and must fail)
+     - the gates' clock-gating checks in every mode at SS (sign-off's slack check, and ``make memory-gates-lp``: worst +91.3 ps in function, +76.5 ps in capture and +90.9 ps in BIST, on the working tree's layout and again in the release 1.3 run, so no gate needed the superset); the lock-step simulation against release 1.1 (``make lockstep-lp``, 12 of 12 bench runs without a mismatch, and ``make lockstep-lp-case``, which delays ``dec_valid`` by a cycle and must fail)
    * - P4
      - The plan said that the memories' gates are forced open in capture, but their test enable is ``scan_en``, which is low in capture.
      - low

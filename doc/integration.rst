@@ -8,7 +8,7 @@ The signed-off layout is the one that ``make layout`` builds at commit 1d86cac, 
 Release 1.3: the low-power revision
 -----------------------------------
 
-The low-power revision (``qlb_slice_lp``) takes release 1.1's place in the chip. It has release 1.1's function cycle for cycle at 740.7 ps, and each memory is clocked through a clock gate of its own that opens only in the cycles in which the memory is enabled. Its package comes from ``make handoff-lp`` in ``build/handoff_lp/``. That package and the release 1.3 run have not been made yet, so the figures below come from the working tree's layout and sign-off runs (``runs/lowpower.rst``), and the timing views are not yet written.
+The low-power revision (``qlb_slice_lp``) takes release 1.1's place in the chip. It has release 1.1's function cycle for cycle at 740.7 ps, and each memory is clocked through a clock gate of its own that opens only in the cycles in which the memory is enabled. Its package comes from ``make handoff-lp`` in ``build/handoff_lp/`` (52 files, the same list as release 1.1's). The package and the figures below come from the release 1.3 run (``runs/release_1_3.rst``), which signed the revision off in two configurations of one layout: ``qlb_slice_lp`` with power and drop from the workload, and ``qlb_slice_lp_bist`` with power and drop from the BIST run.
 
 These are the same as in release 1.1:
 
@@ -34,7 +34,7 @@ These differ:
      - the revision's definition (``doc/scan/qlb_slice_lp_chains.txt``), 403 or 404 flops a chain, 29 lockup latches
    * - timing views
      - release 1.1's Liberty at SS, TT and FF
-     - the revision's own, written from its layout (``make handoff-lp``)
+     - the revision's own, written from its layout one corner a session; the same pins and arcs (3,728 tables), with new values, since the layout is new (below)
    * - power on the workload and the BIST run (TT, power comparison)
      - 140.4 mW and 115.2 mW
      - 58.8 mW and 115.2 mW
@@ -43,11 +43,13 @@ These differ:
      - 98.5 mW
    * - the greater power, and the drop at it
      - the workload, 1.70% at 176.5 mW
-     - the BIST run, 1.75% at 175.7 mW (0.98% at the workload's 98.5 mW)
+     - the BIST run, 1.75% VDD and 1.73% VSS at 175.7 mW (0.98% on each rail at the workload's 98.5 mW)
 
 The BIST run is now the greater power, because it enables all 24 memories in every cycle of the march, so budget the chip's supply for a slice in BIST at release 1.1's figure. The drop at the BIST run's power is signed off by the configuration ``qlb_slice_lp_bist``. Pick the scan chain definition and the patterns by the IDCODE, and use the revision's own Liberty views for chip timing.
 
 In scan shift ``scan_en`` holds every memory's clock gate open. In capture the gates follow each memory's enable, as in function, and their checks are timed in the capture mode.
+
+Timing views. Every table of the revision's Liberty views was compared with release 1.1's (``make liberty-compare-lp``, on the release run's views; ``runs/release_1_3.rst``, section Port timing of the views). The pins, arcs and table sizes are release 1.1's. At the ends of the tables' slew and load ranges, the function ports' constraints and delays moved at SS by up to +105 ps (``desc_data`` setup), -101 ps (``mig_data`` setup), +86 ps (``mig_ready`` and ``mig_valid``), +56 ps (``dec_data`` clock-to-output) and 20 to 47 ps on ``desc_ready``, ``desc_valid``, ``dec_valid`` and ``dec_ready``; at FF by 38 ps at most. The test ports moved by up to 212 ps (``scan_out`` transitions, ``tms`` and ``tdi`` setup). Release 1.1's views do not stand for the revision: time the chip with the revision's own.
 
 The saving in the memories is what the memory's model charges for a clock edge, 1.345 pJ whether the memory is enabled or not. A real memory draws less clock power while disabled than this model charges, so the real saving is smaller than these figures show.
 

@@ -177,12 +177,12 @@ Only the two checks in which ``qlb_slice_lp_bist`` differs from ``qlb_slice_lp``
    PASS  ir           2 of 2 items passed, 1806 s
    figures: power_mw=175.7
 
-The window is the march of the run's first BIST, as the bench prints it (``bist_march_start_ns`` and ``bist_march_end_ns``). At 175.7 mW the worst static drop is 1.75% (12.3 mV) against the 2.0% limit, on release 1.1's grid, where release 1.1 read 1.70% at 176.5 mW. The configuration's whole run, with its record rows, has not been made. The release run of 1.3 makes it.
+The window is the march of the run's first BIST, as the bench prints it (``bist_march_start_ns`` and ``bist_march_end_ns``). At 175.7 mW the worst static drop is 1.75% (12.3 mV) against the 2.0% limit, on release 1.1's grid, where release 1.1 read 1.70% at 176.5 mW. The configuration's whole run, with its record rows, was made by the release 1.3 run on a rebuild of this layout, byte for byte: SIGNOFF PASS, 30 checks, 175.7 mW, 1.75% on VDD and 1.73% on VSS (``release_1_3.rst``).
 
 Open
 ----
 
-* ``qlb_slice_lp_bist`` has passed only its power and drop checks. Its other checks read the same layout and files as ``qlb_slice_lp``, which passed them, but its whole run and its rows in ``runs/signoff.csv`` are left to the release run.
-* The own checks other than the hold-buffer, chain and SLVT figures quoted above, flat timing, the hand-off package and the supply-pin comparison have not run on the revision's layout.
-* The engine's sign-off record in the working tree's build was copied from the release 1.2 run, as said above.
+This record covers the working tree. The release 1.3 run (``release_1_3.rst``) rebuilt run 3's layout from a clean checkout with the same checksums and made what was left open here: the whole run of ``qlb_slice_lp_bist`` with its rows, the engine's sign-off in the same build, the own checks, flat timing, the hand-off package and the supply-pin comparison. What stays open:
+
 * The memory figures are estimates, because the memory's model is typical only and charges every clock edge whether the memory is enabled or not. A real memory draws less clock power while disabled, so the real saving is smaller.
+* DRC ran on the 124 windows of 625 that the sign-off runs drew.

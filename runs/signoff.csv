@@ -103,3 +103,24 @@ qlb_slice_lp,setup_slack_ns,0.033871
 qlb_slice_lp,synth_cells,48283
 qlb_slice_lp,timed_endpoints,92254
 qlb_slice_lp,wire_length_um,612856
+qlb_slice_lp_bist,bench_bist_cycles,10534
+qlb_slice_lp_bist,bench_bist_march_end_ns,41007.5
+qlb_slice_lp_bist,bench_bist_march_start_ns,33532
+qlb_slice_lp_bist,bench_cycles,99115
+qlb_slice_lp_bist,bench_decision_latency_cycles,31
+qlb_slice_lp_bist,bench_lookup_interval_cycles,3.999
+qlb_slice_lp_bist,bench_workload_end_ns,6835.4
+qlb_slice_lp_bist,bench_workload_start_ns,893.2
+qlb_slice_lp_bist,cell_area_um2,8149.49
+qlb_slice_lp_bist,core_area_um2,56784.7
+qlb_slice_lp_bist,die_area_um2,58862.3
+qlb_slice_lp_bist,excepted_endpoints,14736
+qlb_slice_lp_bist,exceptions,19
+qlb_slice_lp_bist,hold_slack_ns,0.013432
+qlb_slice_lp_bist,max_delays_ns,10.7407
+qlb_slice_lp_bist,period_ns,0.7407
+qlb_slice_lp_bist,power_mw,175.698
+qlb_slice_lp_bist,setup_slack_ns,0.033871
+qlb_slice_lp_bist,synth_cells,48283
+qlb_slice_lp_bist,timed_endpoints,92254
+qlb_slice_lp_bist,wire_length_um,612856

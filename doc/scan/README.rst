@@ -18,4 +18,4 @@ File                           Contents
 
 The two ``1500`` files are generated the same way, by the placement stages of the grade's levels (``make layout-1500``, into ``build/slice_1500/scan_chains.txt`` and ``build/engine_1500/scan_chains.txt``), from the layout of the release 1.2 run (built from commit c93e016), which the grade's sign-off judged in that run. A tester takes them for IDCODE version 4'h2. The slice's file replaces the one from the working tree's earlier layout of the grade, whose chains held the same flops in another order.
 
-``qlb_slice_lp_chains.txt`` is generated the same way, by the placement stage of the low-power revision (``make layout-lp``, into ``build/slice_lp/scan_chains.txt``), from the layout that its first sign-off runs judged in the working tree (run 3 of the revision's run record). Its chains hold 7,355 flops, 403 or 404 a chain, with 29 lockup latches, and its engine segments are release 1.0's. A tester takes it for IDCODE version 4'h3. The memories' clock gates add no flop to any chain.
+``qlb_slice_lp_chains.txt`` is generated the same way, by the placement stage of the low-power revision (``make layout-lp``, into ``build/slice_lp/scan_chains.txt``), from the layout that its first sign-off runs judged in the working tree (run 3 of the revision's run record). The release 1.3 run (built from commit 66d3237) rebuilt that layout byte for byte and wrote the same file, line for line, which its sign-off judged. Its chains hold 7,355 flops, 403 or 404 a chain, with 29 lockup latches, and its engine segments are release 1.0's. A tester takes it for IDCODE version 4'h3. The memories' clock gates add no flop to any chain.
