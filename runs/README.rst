@@ -362,3 +362,5 @@ Low power 1350
 * ``lowpower.rst``: the revision's three layout runs (the memory gate as ``ICGx2`` on the leaf net, ``ICGx2`` one level up, and ``ICGx5`` on the leaf net, which was kept: setup +28.6 ps, hold buffers 3.37%), the first sign-off run of ``qlb_slice_lp`` (30 checks passed, only the record open for want of rows), the second (SIGNOFF PASS, 30 checks, 98.49 mW, setup +33.9 ps, hold +13.4 ps; ``excerpts/qlb_slice_lp_signoff.txt``), the power by kind before and after, and the BIST configuration's power and drop checks (175.7 mW, 1.75%), all in the working tree.
 * CI: a clean clone of commit 70979c9 with an empty HOME ran 44 steps in 2,921 s, 41 passing. The clean-folder prerequisites of both revision configurations and the revision's layout step failed at ``No rule to make target 'build/slice_lp/routed.spef'``, which the next commit fixed.
 * CI after the fix: a clean clone of commit e27dc6e with an empty HOME had passed every step that had ended by 3,995 s, the revision's layout, equivalence and the clean-folder prerequisites of ``qlb_slice_lp`` among them; the last step, the prerequisites of ``qlb_slice_lp_bist``, was still running when this row was written.
+* ``release_1_3.rst``: the release 1.3 run on a clean clone of commit 66d3237, one uninterrupted ``make release-1.3``: releases 1.0, 1.1 and 1.2 rebuilt with their checksums, the revision's layout byte-identical to the working tree's run 3, ``qlb_engine`` SIGNOFF PASS (28 checks), ``qlb_slice_lp`` SIGNOFF PASS (30 checks, 98.49 mW, setup +33.9 ps, hold +13.4 ps, drop 0.98%) and ``qlb_slice_lp_bist`` SIGNOFF PASS (30 checks, 175.7 mW, drop 1.75%), every own check passing, the hand-off package and the supply-pin comparison, and the release bars of all three. Excerpts in ``excerpts/*_1_3_*.txt``.
+* CI: CI's run of commit ee7afaf on a clean checkout with an empty HOME passed in 5,402 s.

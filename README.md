@@ -8,38 +8,42 @@ The picture of the 1.50 GHz grade's routed slice is `doc/images/qlb_slice_1500.p
 
 ## Status
 
-Release 1.2 holds two grades: the 1.35 GHz grade, release 1.1's layout unchanged, and the 1.50 GHz grade (levels `qlb_engine_1500` and `qlb_slice_1500`, interface specification revision 1.2) in the same outline and pins. Both were built and signed off from a clean checkout in the release 1.2 run (`runs/release_1_2.rst`): a clean clone of commit c93e016 and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, which stopped at the grade's engine sign-off on a missing dependency (fixed in commit 2b014ec, with no layout or sign-off input changed), then in the same clone at 2b014ec the grade's part of `make signoff` and `make release SIGNOFF_JOBS=12`. The figures below come from that run.
+Release 1.3 adds the low-power revision of the 1.35 GHz slice to releases 1.0, 1.1 and 1.2, which stand as released. It was built and signed off in the release 1.3 run (`runs/release_1_3.rst`): a clean clone of commit 66d3237 and an empty build folder, one uninterrupted `make release-1.3 THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, 2026-12-24 22:43:50 to 2026-12-25 02:53:48 UTC. It rebuilt releases 1.0, 1.1 and 1.2 with their release runs' layout checksums, signed off the engine, both configurations of the revision with the own checks, flat timing, power comparison and hand-off, and ran the release bars of all three. The revision's figures below come from that run, and release 1.1's from the release 1.2 run.
 
-**Signed off and released (release 1.2 run):** 1.35 GHz: `qlb_engine` SIGNOFF PASS (28 checks) and `qlb_slice_eco1` SIGNOFF PASS (30 checks); 1.50 GHz: `qlb_engine_1500` SIGNOFF PASS (26 checks) and `qlb_slice_1500` SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF, with the frozen check against release 1.1's final layout). All four then passed the sign-off command's release bars (`make release`, nothing open, the lock and the record check among them): 28, 31, 27 and 31 checks. Excerpts: `runs/excerpts/*_1_2_*.txt`. `signoff/pending` is empty. Release 1.2 is tagged `v1.2` on commit 2b014ec, the commit of the grade's sign-off and of the release bars.
+**Signed off and released (release 1.3 run):** `qlb_engine` SIGNOFF PASS (28 checks), `qlb_slice_lp` SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF, with the frozen check against release 1.1's final layout) and `qlb_slice_lp_bist` SIGNOFF PASS (30 checks, the same layout with power and drop from the BIST run in the mbist mode). All three then passed the sign-off command's release bars (`make release-1.3`, nothing open, the lock and the record check among them): 28, 31 and 31 checks. Release 1.3 is tagged `v1.3` on commit 66d3237, the commit of the run. Excerpts: `runs/excerpts/*_1_3_*.txt`. `signoff/pending` is empty.
 
-### The low-power revision (release 1.3, in progress)
+Release 1.2 holds two grades: the 1.35 GHz grade, release 1.1's layout unchanged, and the 1.50 GHz grade (levels `qlb_engine_1500` and `qlb_slice_1500`, interface specification revision 1.2) in the same outline and pins. Both were built and signed off from a clean checkout in the release 1.2 run (`runs/release_1_2.rst`): a clean clone of commit c93e016 and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, which stopped at the grade's engine sign-off on a missing dependency (fixed in commit 2b014ec, with no layout or sign-off input changed), then in the same clone at 2b014ec the grade's part of `make signoff` and `make release SIGNOFF_JOBS=12`. Its figures below come from that run: 1.35 GHz: `qlb_engine` SIGNOFF PASS (28 checks) and `qlb_slice_eco1` SIGNOFF PASS (30 checks); 1.50 GHz: `qlb_engine_1500` SIGNOFF PASS (26 checks) and `qlb_slice_1500` SIGNOFF PASS (30 checks). All four then passed the release bars (28, 31, 27 and 31 checks). Release 1.2 is tagged `v1.2` on commit 2b014ec.
 
-The low-power revision (level `qlb_slice_lp`, interface specification revision 1.3, IDCODE 32'h3001_0001) is release 1.1's function at 740.7 ps, cycle for cycle, in release 1.1's outline and pins, with each of the 24 memories clocked through a clock gate of its own on the enable that drives its `ce_in`. The engine is release 1.0's. It is built from release 1.1's sources with the patches in `lowpower/`, on the release flow with the settings of `flow/revision_lp.tcl` and the constraints of `constraints/slice_lp` (`doc/plan.rst`, section Low power 1350; `runs/lowpower.rst`). The release 1.3 run, from a clean checkout with `make release-1.3`, has not been made, so the revision is not released. The figures below come from the working tree's build at commit 1de5d4f (layout run 3 of `runs/lowpower.rst`).
+### The low-power revision, release 1.3
 
-**Signed off in the working tree:** `qlb_slice_lp` SIGNOFF PASS (30 checks, every mode at SS, TT and FF, with the frozen check against release 1.1's final layout), `runs/excerpts/qlb_slice_lp_signoff.txt`. `qlb_slice_lp_bist` has passed its power and drop checks only (`--only power,ir`). The engine's record in that build is the release 1.2 run's, on an engine with the same checksums.
+The low-power revision (level `qlb_slice_lp`, interface specification revision 1.3, IDCODE 32'h3001_0001) is release 1.1's function at 740.7 ps, cycle for cycle, in release 1.1's outline and pins, with each of the 24 memories clocked through a clock gate of its own on the enable that drives its `ce_in`. The engine is release 1.0's. It is built from release 1.1's sources with the patches in `lowpower/`, on the release flow with the settings of `flow/revision_lp.tcl` and the constraints of `constraints/slice_lp` (`doc/plan.rst`, section Low power 1350; `runs/lowpower.rst` for its layout runs). The release run's layout is byte-identical to layout run 3 of the working tree, and its checksums are in `lowpower/release_1_3.sha256`. `doc/integration.rst`, section Release 1.3, says what changes for the chip.
 
-| Target | Limit | Release 1.1 (release 1.2 run) | Revision (working tree) |
+| Target | Limit | Release 1.1 (release 1.2 run) | Revision (release 1.3 run) |
 |---|---|---|---|
 | sign-off's power on the workload (TT, 1.5 mW a memory, engines at their own run) | at most 110 mW | 176.5 mW | 98.49 mW |
+| sign-off's power on the BIST run (`qlb_slice_lp_bist`, the march) | under the drop limit | - | 175.7 mW |
 | power at TT, workload and BIST run, power comparison | - | 140.4 mW and 115.2 mW | 58.8 mW and 115.2 mW |
-| memory clock, workload (power breakdown) | - | 87.2 mW | 6.7 mW |
+| workload power by kind at TT: memory clock, memory other, clock network, registers, logic, leakage, engines | - | 87.2, 3.3, 16.1, 1.1, 9.6, 0.1, 23.0 mW | 6.7, 3.2, 15.4, 1.1, 9.5, 0.1, 23.0 mW |
 | `clk` setup slack at SS, all modes | at least 0 | +26.7 ps | +33.9 ps |
 | hold slack at FF | at least 0 | +14.0 ps | +13.4 ps |
+| flat timing, setup at SS and hold at FF | within 10 ps of each level | +26.0 ps / +12.4 ps | +26.0 ps / +12.0 ps (gaps 0.0 and 2.1 ps) |
 | memory gates' enables at SS (`make memory-gates-lp`) | at least 0 in every mode | - | +91.3 ps func, +76.5 ps capture, +90.9 ps mbist |
-| static drop, slice | 2.0% | 1.70% at 176.5 mW | 0.98% at the workload's 98.5 mW, 1.75% at the BIST run's 175.7 mW |
+| static drop, slice | 2.0% | 1.58% VDD, 1.70% VSS at 176.5 mW | 0.98% on each rail at the workload's 98.5 mW; 1.75% VDD, 1.73% VSS at the BIST run's 175.7 mW |
 | SLVT share of all cells | at most 25% | 7.7% | 6.9% |
-| hold buffers, slice | under 7% of cell area | 3.13% | 3.37% |
+| hold buffers, slice / engine | under 7% of cell area | 3.13% / 1.42% | 3.37% / 1.42% |
 | cells in all levels | about 80,000 | 86,607 after synthesis, 101,851 after layout | 86,545 after synthesis, 102,268 after layout |
-| scan chains | 24 within 2 flops | 403 to 404 flops | 403 to 404 flops, 29 lockup latches |
+| outline, pins, pin order, supply pins | release 1.1's | - | frozen check: 0 changes; supply pins identical to release 1.1's abstract, 74 shapes |
+| scan chains | 24 within 2 flops | 403 to 404 flops | 403 to 404 flops, 29 lockup latches, shift simulated through every chain |
 | cycle for cycle with release 1.1 | every output, every cycle | - | lock-step simulation, 12 of 12 bench runs (CI) |
-| bench, coverage, mutants | 90%, 85% and 70% of mutants | 16 of 16 | 16 of 16 bench items, 99.35% of lines and 99.66% of branches, mutants 28 of 30 and 16 of 20 (sign-off) |
+| bench, coverage, mutants | 90%, 85% and 70% of mutants | 16 of 16, 99.35% / 99.66%, 28 of 30, 16 of 20 | 16 of 16 bench items, 99.35% of lines and 99.66% of branches, mutants 28 of 30 and 16 of 20 |
+| hand-off package | every view | 52 files | 52 files (`make handoff-lp`, `build/handoff_lp/`) |
 
 Open, with the reason:
 
-- The release 1.3 run has not been made. It rebuilds releases 1.0, 1.1 and 1.2 against their checksums, signs off `qlb_engine`, both configurations of the revision with the own checks, flat timing, power comparison and hand-off, and then the release bars of all three (`make release-1.3`).
-- `qlb_slice_lp_bist` has run only its power and drop checks, and has no rows in `runs/signoff.csv` yet.
-- On the revision's layout the scan shift and reset simulations, the BIST select paths, the floorplan check, flat timing, the hand-off package and the supply-pin comparison have not run. The integration notes of the revision give only what has been measured.
-- The memory figures are estimates: the memory's model is typical only and charges every clock edge whether the memory is enabled or not, so a real memory saves less.
+- The memory figures are estimates: the memory's model is typical only and charges every clock edge whether the memory is enabled or not, so a real memory saves less than the 80.5 mW of memory clock shown here.
+- DRC ran on the 124 windows of the slice's 625 that the sign-off runs drew (the same in both configurations); the other 501 windows of this layout are unchecked.
+- No further cut was kept: gating the top's registers that rarely load was estimated at 7.4 mW (`runs/power_breakdown_1_1.rst`), and with 98.49 mW against the 110 mW goal it was not laid out (`doc/plan.rst`, section Low power 1350).
+- No chip floorplan has yet placed the revision's abstract.
 
 ### The 1.50 GHz grade
 
@@ -136,7 +140,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci`, which runs in groups side by side the stamp cases, the benches, coverage and mutants of the release, the patched copy, the 1.50 GHz grade and the low-power revision, their lock-step simulations and mutant proofs, synthesis and layout of every level with the checksums of releases 1.0, 1.1 and 1.2, flow slack, early sign-off, floorplan check, cells, equivalence of every layout's netlist, the own checks and their failure cases, and, at a lower priority, the sign-off prerequisites of every configuration with a short list of checks, each in a copy of the tree with an empty build folder. A clean clone of commit 70979c9 with an empty HOME took 2,921 s for 44 steps, 41 passing: the revision's layout and both of its prerequisite steps stopped on a missing make rule, fixed in commit e27dc6e. A clean clone of e27dc6e had passed every one of its 44 steps that had ended by 3,995 s, the revision's layout, equivalence and `prerequisites-qlb_slice_lp` among them; `prerequisites-qlb_slice_lp_bist`, the last, was still running when these figures were written. Earlier: 2,705 s for the 27 steps of commit d1ce33c |
+| `.ci/run` | the test command: a clean build and `make ci`, which runs in groups side by side the stamp cases, the benches, coverage and mutants of the release, the patched copy, the 1.50 GHz grade and the low-power revision, their lock-step simulations and mutant proofs, synthesis and layout of every level with the checksums of releases 1.0, 1.1 and 1.2, flow slack, early sign-off, floorplan check, cells, equivalence of every layout's netlist, the own checks and their failure cases, and, at a lower priority, the sign-off prerequisites of every configuration with a short list of checks, each in a copy of the tree with an empty build folder. CI's run of commit ee7afaf, on a clean checkout with an empty HOME, passed in 5,402 s (90 minutes). A clean clone of e27dc6e here had passed every one of its steps that had ended by 3,995 s, the revision's layout and equivalence among them, with the revision's group running beside release 1.1's layout. Since then the revision's group also runs `liberty-compare-cases` and `release-1.3-layout`, which adds a few seconds. Earlier: 2,705 s for the 27 steps of commit d1ce33c |
 | `make synth layout` | synthesis and every layout stage of both levels of release 1.0, each rerun only when its inputs' content changes |
 | `make eco1` | checks the 1.0 layout against the release run's checksums (`eco/release_1_0.sha256`), synthesizes the patched RTL, computes the patch and runs the ECO stage and its finish into `build/eco1/` |
 | `make bench-eco1`, `make mutant-proofs-eco1` | the bench, coverage and mutants, and the mutant proofs, on the patched copy of the sources (`make eco1-sources` writes it from `eco/*.patch`) |
