@@ -925,13 +925,14 @@ signoff-eco1:
 	$(MAKE) signoff-qlb_slice_eco1
 
 # Grade 1500
-# The 1.50 GHz grade is built from release 1.1's sources, the change 1 patches of eco/, and the
-# grade's own patches in grade1500/, applied in that order to a copy in the build folder. Its
-# levels take the release flow's stage scripts with the grade's constraints and settings.
+# The 1.50 GHz grade is built from release 1.1's sources, the change 1 patches of eco/, the
+# grade's own patches in grade1500/ and the BIST fixes of bist_fixes/ with the grade's IDCODE,
+# applied in that order to a copy in the build folder. Its levels take the release flow's stage
+# scripts with the grade's constraints and settings.
 GRADE := $(BUILD)/grade1500
 GRADE_SOURCE := $(GRADE)/src
 GRADE_COPIED := rtl sim tb tests model designs design.json
-GRADE_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard grade1500/*.patch))
+GRADE_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard grade1500/*.patch)) $(BIST_FIXES_PATCHES) $(sort $(wildcard bist_fixes/grade1500/*.patch))
 GRADE_LEVELS := engine_1500 slice_1500
 
 .PHONY: grade-sources
@@ -1095,6 +1096,7 @@ release-1500: grade-sources
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine_1500.toml --out $(BUILD)/engine_1500/release_record
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_1500.toml --out $(BUILD)/slice_1500/release_record
 
+include bist_fixes/bist_fixes.mk
 include grade1500/eco_trace.mk
 include grade1500/lockstep.mk
 include grade1500/supply_pins.mk

@@ -1,11 +1,11 @@
 # Lock-step simulation of the 1.50 GHz grade
 
-# Release 1.1's RTL, with only the grade's IDCODE patch, runs beside the grade's RTL under every
-# run of the grade's bench. The pair stands in for qlb_slice, drives the bench from the grade's
+# Release 1.1's RTL, with the BIST fixes and the grade's IDCODE alone, runs beside the grade's RTL
+# under every run of the grade's bench. The pair stands in for qlb_slice, drives the bench from the grade's
 # outputs and fails a run on any output that differs before an edge of clk or tck.
 LOCKSTEP := $(GRADE)/lockstep
 LOCKSTEP_REFERENCE := $(LOCKSTEP)/reference_src
-LOCKSTEP_REFERENCE_PATCHES = $(ECO1_PATCHES) grade1500/01_idcode_rtl.patch
+LOCKSTEP_REFERENCE_PATCHES = $(ECO1_PATCHES) grade1500/01_idcode_rtl.patch $(BIST_FIXES_PATCHES) bist_fixes/grade1500/01_idcode_rtl.patch
 LOCKSTEP_SECONDS ?= 3600
 LOCKSTEP_CASE_PORT := dec_valid
 LOCKSTEP_CASE_RUN := +test=workload

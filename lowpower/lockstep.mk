@@ -1,11 +1,11 @@
 # Lock-step simulation of the low-power revision
 
-# Release 1.1's RTL, with only the revision's IDCODE patch, runs beside the revision's RTL under
-# every run of the revision's bench. Any output that differs before an edge of clk or tck fails
+# Release 1.1's RTL, with the BIST fixes and the revision's IDCODE alone, runs beside the
+# revision's RTL under every run of the revision's bench. Any output that differs before an edge of clk or tck fails
 # the run. The pair is written and judged by the same script as the 1.50 GHz grade's.
 LOCKSTEP_LP := $(LOWPOWER)/lockstep
 LOCKSTEP_LP_REFERENCE := $(LOCKSTEP_LP)/reference_src
-LOCKSTEP_LP_REFERENCE_PATCHES = $(ECO1_PATCHES) lowpower/01_idcode_rtl.patch
+LOCKSTEP_LP_REFERENCE_PATCHES = $(ECO1_PATCHES) lowpower/01_idcode_rtl.patch $(BIST_FIXES_PATCHES) bist_fixes/lowpower/01_idcode_rtl.patch
 
 .PHONY: lockstep-lp lockstep-lp-case
 

@@ -1,13 +1,14 @@
 # Low-power revision: sources, synthesis and layout
 
-# The revision is built from release 1.1's sources (the change 1 patches of eco/) and its own
-# patches in lowpower/, applied in that order to a copy in the build folder. Its slice takes
+# The revision is built from release 1.1's sources (the change 1 patches of eco/), its own
+# patches in lowpower/ and the BIST fixes of bist_fixes/ with the revision's IDCODE, applied in
+# that order to a copy in the build folder. Its slice takes
 # release 1.0's engine and the release flow's stage scripts, with the revision's constraints
 # and the settings of flow/revision_lp.tcl.
 LOWPOWER := $(BUILD)/lowpower
 LOWPOWER_SOURCE := $(LOWPOWER)/src
 LOWPOWER_COPIED := rtl sim tb tests model designs design.json
-LOWPOWER_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard lowpower/*.patch))
+LOWPOWER_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard lowpower/*.patch)) $(BIST_FIXES_PATCHES) $(sort $(wildcard bist_fixes/lowpower/*.patch))
 
 .PHONY: lowpower-sources
 lowpower-sources: $(LOWPOWER)/design.json

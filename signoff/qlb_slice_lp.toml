@@ -143,7 +143,7 @@ reason = "the BIST done flag is a level that enters tck through a two-flop synch
 scheme = "qualified"
 from = ["g_sram*.u_wrap.fail", "g_sram*.u_wrap.fail_addr"]
 gated_by = ["u_tap.u_done_sync.q"]
-reason = "the status words stop changing before done rises and are captured by the TAP only while the synchronized done is high"
+reason = "the status words stop changing at least 256 cycles before done rises; the TAP copies them into tck only while the synchronized done is low and holds the copy from the edge at which it reads high, so the copy's last load takes settled words, and a capture reads the copy only while the synchronized done is high"
 
 # Power
 [power]

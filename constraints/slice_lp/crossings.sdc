@@ -4,6 +4,6 @@
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# From clk into tck go the done flag, into its two-flop synchronizer, and the status words, which the TAP captures only while done is high and which stopped changing at least 256 cycles before done rose. One clk cycle bounds both, so the words arrive before done enters its synchronizer. Hold is dropped as above.
+# From clk into tck go the done flag, into its two-flop synchronizer, and the status words, into the TAP's copy of them. The copy loads only while the synchronized done is low and holds from the edge at which it reads high, and the words stop changing at least 256 cycles before done rises, so the copy's last load takes settled words and a capture, which reads the copy only while the synchronized done is high, never samples a changing word. One clk cycle bounds both paths, so the words arrive before done enters its synchronizer. Hold is dropped as above.
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
