@@ -205,7 +205,7 @@ At power-up:
 
 #. Hold ``trst_n`` low, or hold ``tms`` high for five ``tck`` cycles, so that the TAP starts in Test-Logic-Reset.
 #. Hold ``scan_en`` and ``test_mode`` at 0, and ``rst_n`` low for at least four rising edges of a running ``clk``.
-#. Release ``rst_n``. The slice sweeps every row of its memories, and ``desc_ready`` and ``mig_ready`` rise 256 to 270 cycles later.
+#. Release ``rst_n``. The slice sweeps every row of its memories, and ``desc_ready`` and ``mig_ready`` are first high at an edge from 257 to 271, counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1.
 #. Configure the slice as in the next section.
 
 Configuring a slice
@@ -341,7 +341,7 @@ To test the memories through the TAP:
 #. Capture BIST_STATUS once more and shift out all 218 bits, least significant first.
 #. Load BIST_CTRL with 0 before the next run.
 
-When the request reaches ``clk``, both readies fall and the slice drains. The controller then runs March C- with four data backgrounds on all 24 memories, sweeps every row to zero, sets done and raises the readies. A run took 10,534 ``clk`` cycles in the sign-off bench (release run). Both tables are empty afterwards, so you must configure the slice again.
+When the request reaches ``clk``, both readies fall and the slice drains. The controller then runs March C- with four data backgrounds on all 24 memories, sweeps every row to zero, sets done and raises the readies. A run took 10,534 ``clk`` cycles in the sign-off bench (release run). Both tables are empty afterwards, so you must write the server tables again before lookups can hit. The slots, the AES keys and the Toeplitz key are kept.
 
 .. list-table::
    :header-rows: 1

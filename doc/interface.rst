@@ -262,7 +262,7 @@ The Toeplitz hash *h* of the 4-tuple is the 32-bit RSS hash with the 320-bit key
 
 Each set has four ways. An entry holds a valid bit, the fingerprint, a 16-bit backend and an 8-bit age stamp. A lookup hits when a valid way of its set holds its fingerprint. If two ways ever hold it, the lowest-numbered way decides. A hit rewrites that way's age stamp with the current epoch.
 
-The epoch is an 8-bit count. It is 0 when the reset sweep ends and advances by one every 65,536 cycles of ``clk``. A BIST run does not restart it. The age of an entry is (epoch minus stamp) modulo 256, so only entries idle for more than about 12 ms can be misjudged.
+The epoch is an 8-bit count. It is 0 from reset and advances by one every 65,536 cycles of ``clk``, counted from the edge at which the logic leaves reset, about 260 cycles before the readies rise. A BIST run does not restart it. A lookup or migration takes the epoch of the cycle in which it reaches the cache, so one accepted within 16 cycles before the epoch advances may take either epoch. The age of an entry is (epoch minus stamp) modulo 256, so only entries idle for more than about 12 ms can be misjudged.
 
 Decision
 ~~~~~~~~
@@ -351,9 +351,9 @@ Where requests meet on one resource, the outcome is as follows.
 Flow control
 ~~~~~~~~~~~~
 
-A configuration descriptor drains the slice. When it is accepted, both readies fall. Its decision leaves after the decisions of every earlier lookup, and within 32 cycles of its acceptance when ``dec_ready`` is high. The operation is then applied with both readies low. KEY_LOAD takes about 26 cycles (the forward key expansion, two cycles a round), HASH_KEY and AFFINITY_CLEAR about 260 cycles (a sweep of every affinity row) and the others a few cycles. HASH_KEY clears the cache because entries written under the old key would otherwise miss their own flows and match others. The readies then return.
+A configuration descriptor drains the slice. When it is accepted, both readies fall. It decides after every lookup accepted before it, and the operation is then applied with both readies low, whether or not ``dec_ready`` has taken its decision. HASH_KEY clears the cache because entries written under the old key would otherwise miss their own flows and match others. With ``dec_ready`` high, the readies return by edge 32 after acceptance for SLOT_SET, SERVER_WRITE and unknown kinds, by edge 56 for KEY_LOAD (the forward key expansion, two cycles a round) and by edge 292 for HASH_KEY and AFFINITY_CLEAR (a sweep of every affinity row).
 
-``mig_ready`` is low while an accepted migration is still waiting to enter the affinity pipeline, and while lookups keep the pipeline's slots full. Migrations take the slots that lookups leave. With lookups arriving evenly at the full rate (one every 4 cycles with 6 engines), the slice accepts one migration every 4 cycles. Lookups accepted two cycles apart, as after an idle period, hold migrations off while they last. In every other cycle ``mig_ready`` is high.
+``mig_ready`` is low while an accepted migration is still waiting to enter the affinity pipeline, and while lookups keep the pipeline's slots full. Migrations take the slots that lookups leave. Without lookups, migrations are accepted at one every 4 cycles on average. With lookups arriving evenly at the full rate (one every 4 cycles with 6 engines), the slice accepts one migration every 4 cycles. Lookups accepted two cycles apart, as after an idle period, hold migrations off while they last. Lookups offered in every cycle are accepted in bursts of ``ENGINES`` lookups two cycles apart, and migrations then get one slot every 6 cycles on average with 6 engines. In every other cycle ``mig_ready`` is high.
 
 Both readies are low during reset, during the sweep that follows reset, while a configuration drains or is applied, and during BIST and its sweep.
 
@@ -369,7 +369,7 @@ Resets
 
 The reset clears the slots (not live, configuration ID 0, prefix 0, key 0), the Toeplitz key and the epoch. It does not change the TAP. It aborts a BIST run in progress and clears the BIST status (done 0, no fails). A BIST run bit left at 1 in the TAP does not start a run after the reset.
 
-When ``rst_n`` rises, the slice leaves reset within 3 edges and sweeps every row of all 24 memories, which invalidates both tables. The readies rise when the sweep ends, 256 to 270 cycles after ``rst_n`` rises. A descriptor or migration presented from that point is accepted at the first edge at which its ready is high. Keys, slots and tables must be loaded again before lookups can hit.
+When ``rst_n`` rises, the slice leaves reset within 3 edges and sweeps every row of all 24 memories, which invalidates both tables. The readies rise when the sweep ends. Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, the readies are first high at an edge from 257 to 271. A descriptor or migration presented from that point is accepted at the first edge at which its ready is high. Keys, slots and tables must be loaded again before lookups can hit.
 
 ``trst_n``
 ~~~~~~~~~~
@@ -434,7 +434,7 @@ While done is 0 the fail bits and addresses read as 0. The first failing address
 Memory BIST
 ~~~~~~~~~~~
 
-A BIST run starts when the run bit changes from 0 to 1. Write 1 to BIST_CTRL to start a run, and 0 before starting the next one. The slice first drains (see Ordering) and then runs March C- (10 operations per address) with four data backgrounds (all zeros, 5555, 3333 and 0F0F hexadecimal, each also inverted) on all 24 memories in parallel. It then sweeps every row, which invalidates both tables, sets done and raises both readies. From the rising edge of ``tck`` at which Update-DR loads the run bit, the readies return within 50,000 cycles of ``clk``. With an idle slice this takes about 10,600 cycles. done stays 1, and the status stays unchanged, until the next run starts.
+A BIST run starts when the run bit changes from 0 to 1. Write 1 to BIST_CTRL to start a run, and 0 before starting the next one. A 0 and then a 1 written during a run start one more run, which follows the first before the readies return. The slice first drains (see Ordering) and then runs March C- (10 operations per address) with four data backgrounds (all zeros, 5555, 3333 and 0F0F hexadecimal, each also inverted) on all 24 memories in parallel. It then sweeps every row, which invalidates both tables, sets done and raises both readies. The run keeps the slots, the AES keys and the Toeplitz key. From the rising edge of ``tck`` at which Update-DR loads the run bit, the readies return within 50,000 cycles of ``clk``. With an idle slice this takes about 10,600 cycles. done stays 1, and the status stays unchanged, until the next run starts.
 
 A fail bit is sticky for the run, and the address is that of the first failing read in the memory. The memories are numbered as follows.
 

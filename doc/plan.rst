@@ -113,7 +113,7 @@ This read-modify-write pipeline and its ordering rules were model-checked before
 Configuration and drain
 -----------------------
 
-A configuration is applied in order. At its acceptance both readies fall. The intake waits until every earlier lookup has decided and the affinity pipeline is idle with no write pending, so every migration accepted before the configuration has been applied. The configuration's decision then leaves at once, within 32 cycles of acceptance, and the operation is applied next with both readies low. The key expansion takes 20 cycles and the affinity clear 256. HASH_KEY also clears the affinity cache, because entries written under the old key would miss their own flows and could match others. Configuration is rare, so the drain costs nothing measurable, and it removes every hazard between configuration and the lookups and migrations in flight. In particular no migration can be hashed partly under an old Toeplitz key and partly under a new one, and none can reach a macro during the affinity clear's sweep.
+A configuration is applied in order. At its acceptance both readies fall. The intake waits until every earlier lookup has decided and the affinity pipeline is idle with no write pending, so every migration accepted before the configuration has been applied. The configuration's decision then leaves, and the operation is applied with both readies low, whether or not ``dec_ready`` has taken the decision. The key expansion takes 20 cycles and the affinity clear 256. HASH_KEY also clears the affinity cache, because entries written under the old key would miss their own flows and could match others. Configuration is rare, so the drain costs nothing measurable, and it removes every hazard between configuration and the lookups and migrations in flight. In particular no migration can be hashed partly under an old Toeplitz key and partly under a new one, and none can reach a macro during the affinity clear's sweep.
 
 KEY_LOAD runs the forward AES key expansion with four forward S-boxes, two cycles a round with the S-box output registered, so 20 cycles, and stores only the round-10 key of the slot, which is what the engines start from. After reset a slot's key is the all-zero AES key, so its register resets to that key's round-10 key.
 

@@ -94,7 +94,7 @@ To run the BIST:
 #. Capture BIST_STATUS once more and shift out all 218 bits.
 #. Before the next run, load BIST_CTRL with 0. Writing 1 while the run bit is already 1 starts nothing.
 
-When the request reaches ``clk``, both readies fall and the slice drains. It waits until every accepted lookup has decided and every accepted migration and configuration has completed. The controller then runs March C- with four data backgrounds, sweeps every row of all 24 memories to zero, sets done and raises the readies. Both tables are empty afterwards, so you must configure the slice again.
+When the request reaches ``clk``, both readies fall and the slice drains. Transfers can still take place up to the fourth rising edge of ``clk`` after the Update-DR edge, and the readies are low from the fifth. The slice waits until every accepted lookup has decided and every accepted migration and configuration has completed. The controller then runs March C- with four data backgrounds, sweeps every row of all 24 memories to zero, sets done and raises the readies. Both tables are empty afterwards, so you must write the server tables again before lookups can hit.
 
 .. list-table::
    :header-rows: 1

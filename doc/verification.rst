@@ -71,7 +71,7 @@ These checks are active in every run from the end of the first reset on.
      - Transfers
    * - Both readies are low from the edge after a configuration is accepted until its decision is transferred (when ``dec_ready`` stays high)
      - Ordering, Flow control
-   * - After ``rst_n`` falls, both readies are sampled low from edge *r* + 3 until the sweep ends and no transfer completes then. A decision transferred at edges *r* to *r* + 3 must be the expected one, ``dec_valid`` is sampled low from edge *r* + 4, and each ready returns 256 to 270 cycles after ``rst_n`` rises (see Readings of the specification)
+   * - After ``rst_n`` falls, both readies are sampled low from edge *r* + 3 until the sweep ends and no transfer completes then. A decision transferred at edges *r* to *r* + 3 must be the expected one, ``dec_valid`` is sampled low from edge *r* + 4, and each ready is first high at an edge from 256 to 271 after ``rst_n`` rises (see Readings of the specification)
      - Resets
    * - The readies and ``dec_valid`` are never unknown, nor ``dec_data`` while ``dec_valid`` is high
      - Transfers
@@ -112,7 +112,7 @@ Runs
      - Configuration operations, Flow control, Ordering
      - R2, S1
    * - ``epoch``
-     - Runs BIST through the TAP early in epoch 0. Then fills one set in epoch 0 and hits its ways 400 cycles apart, so that equal stamps give way 0 as the victim. Early in epoch 1, counted from the end of the reset sweep, hits ways 0 and 2 and installs two more flows: the first goes to way 1 (ways 1 and 3 tie on the greatest age) and the second to way 3 (the only stamp of epoch 0 left). Lookups check each eviction. Had the BIST run restarted the epoch, these installs would both fall in epoch 0 and take way 0. The run lasts about 67,000 cycles.
+     - Runs BIST through the TAP early in epoch 0. Then fills one set in epoch 0 and hits its ways 400 cycles apart, so that equal stamps give way 0 as the victim. Early in epoch 1, counted from the edge at which the logic left reset, hits ways 0 and 2 and installs two more flows: the first goes to way 1 (ways 1 and 3 tie on the greatest age) and the second to way 3 (the only stamp of epoch 0 left). Lookups check each eviction. Had the BIST run restarted the epoch, these installs would both fall in epoch 0 and take way 0. The run lasts about 67,000 cycles.
      - Affinity cache, Migrations
      - R3
    * - ``reset``
@@ -230,7 +230,7 @@ The model is plain SystemVerilog with no DPI. Its AES-128 S-box is built from th
 
 For revision 1.1 the model also names the reason of every HOST decision. It takes the four conditions of the server-ID check in the order of the specification, and the first that fails gives backend bits 1:0, with bits 15:2 at 0. It counts the HOST decisions of each reason, which the new runs read.
 
-The affinity cache keeps a valid bit, fingerprint, backend and 8-bit stamp for each of the 4,096 entries. HASH_KEY and AFFINITY_CLEAR both invalidate every entry. The epoch is the number of 65,536-cycle periods since the edge at which both readies returned after the last ``rst_n``, modulo 256. BIST does not restart it. Lookups and migrations take the epoch of their acceptance edge, so the runs keep affinity traffic away from epoch boundaries. BIST clears both tables in the model when the readies return after the run.
+The affinity cache keeps a valid bit, fingerprint, backend and 8-bit stamp for each of the 4,096 entries. HASH_KEY and AFFINITY_CLEAR both invalidate every entry. The epoch is the number of 65,536-cycle periods since the edge at which both readies returned after the last ``rst_n``, modulo 256, which is about 260 cycles after the edge at which the specification starts it (see Readings of the specification). BIST does not restart it. Lookups and migrations take the epoch of their acceptance edge, so the runs keep affinity traffic away from epoch boundaries. BIST clears both tables in the model when the readies return after the run.
 
 Readings of the specification
 -----------------------------
@@ -244,14 +244,14 @@ Where the interface specification leaves room, the bench takes the readings belo
      - Reading
    * - "The ready registers are cleared at edge *r* + 2" and "The ``dec_valid`` register is cleared at edge *r* + 3" (Resets)
      - A register cleared at an edge is sampled low from the next edge. A transfer at edges *r* to *r* + 2 is accepted and lost, and a decision held until edge *r* + 3 is still transferred there.
-   * - "256 to 270 cycles after ``rst_n`` rises" (Resets)
-     - The edge at which each ready is first sampled high is the 256th to the 271st rising edge after ``rst_n`` rises.
+   * - "the readies are first high at an edge from 257 to 271" (Resets)
+     - The bench accepts the 256th to the 271st rising edge after ``rst_n`` rises, one edge more than the specification allows at the early end.
    * - "From the rising edge of ``tck`` at which Update-DR loads the run bit" (Memory BIST)
      - The rising edge at which the controller enters Update-DR.
    * - "tag, copied from the descriptor" (Decision format)
      - Configuration decisions carry the descriptor's tag too.
-   * - "It is 0 when the reset sweep ends" (Affinity cache)
-     - The epoch starts at the edge at which both readies return after ``rst_n``.
+   * - "counted from the edge at which the logic leaves reset" (Affinity cache)
+     - The model counts from the edge at which both readies return, about 260 cycles later. The ``epoch`` run sends its epoch 1 traffic 500 cycles after the model's step and its epoch 0 traffic long before it, so both origins give it the same epochs.
    * - "the slice accepts one migration every 4 cycles" (Flow control)
      - Migrations accepted between the first and the last of the evenly offered lookups are 4.1 cycles apart or closer on average.
    * - "hold migrations off while they last" (Flow control)
