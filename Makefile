@@ -626,7 +626,7 @@ CI_LAYOUT := synth layout eco1 release-1.1-layout
 CI_CHECKS := flow-slack early check-floorplan cells equivalence
 CI_CHECKS_ECO1 := equivalence-eco1 own-checks own-checks-cases
 CI_GRADE := grade-constraints grade-constraints-cases what-if-1500-cases supply-pins-cases lockstep-1500-case \
-  bench-1500 lockstep-1500 synth-1500 layout-1500 release-1.2-layout equivalence-1500 mutant-proofs-1500
+  bench-1500 bist-status-1500 lockstep-1500 synth-1500 layout-1500 release-1.4-layout-1500 equivalence-1500 mutant-proofs-1500
 CI_PREREQUISITES_GRADE := prerequisites-qlb_slice_1500
 CI_PREREQUISITES = prerequisites-qlb_engine prerequisites-qlb_engine_1500 prerequisites-case \
   $(addprefix prerequisites-,$(filter-out qlb_engine qlb_engine_1500 qlb_slice_1500,$(SIGNOFF_CONFIGURATIONS)))
@@ -664,9 +664,12 @@ ci:
 	[ -z "$$failed" ]
 
 # Sign-off from a clean build
-# SIGNOFF_RECORD=--record renews the ECO's rows of runs/signoff.csv from this run, after a
-# change that moves its figures; without it the record check compares with them.
+# SIGNOFF_RECORD=--record renews a recorded configuration's rows of runs/signoff.csv from this
+# run, after a change that moves its figures, and with ONLY those of the checks named; without
+# it the record check compares with them.
 SIGNOFF_RECORD ?=
+# SIGNOFF_BARS=--release makes each whole run a run of the release bars, into the same folder
+SIGNOFF_BARS ?=
 
 # Sign-off of each configuration
 # SIGNOFF_NEEDS lists what a configuration's run reads and make must build first, SIGNOFF_LEVELS
@@ -703,7 +706,7 @@ signoff-qlb_%:
 	@$(PYTHON) scripts/signoff_inputs.py signoff/qlb_$*.toml \
 	  $(if $(ONLY),$(foreach level,$(SIGNOFF_LEVELS_qlb_$*),--later $(SIGNOFF_OUT_$(level))))
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qlb_$*.toml \
-	  $(if $(ONLY),--only $(ONLY),$(if $(filter qlb_$*,$(SIGNOFF_RECORDED)),$(SIGNOFF_RECORD))) --out $(call signoff_out,qlb_$*)
+	  $(if $(ONLY),--only $(ONLY),$(SIGNOFF_BARS)) $(if $(filter qlb_$*,$(SIGNOFF_RECORDED)),$(SIGNOFF_RECORD)) --out $(call signoff_out,qlb_$*)
 
 # Sign-off prerequisites on a clean build folder
 # Each configuration runs with a short list of checks in a copy of the tree whose build folder
@@ -1016,13 +1019,6 @@ $(BUILD)/engine_1500/views.stamp: $(BUILD)/engine_1500/abstract.stamp
 layout-1500: layout-engine_1500 layout-slice_1500
 layout-engine_1500: $(call last_output,engine_1500) $(BUILD)/engine_1500/views.stamp
 layout-slice_1500: $(call last_output,slice_1500)
-
-# Release 1.2 layout of the grade
-# The grade's layouts repeat exactly, so they must have the checksums of the clean build
-# whose chains and picture are the release's (runs/release_1_2_checksums.rst).
-.PHONY: release-1.2-layout
-release-1.2-layout: $(call last_output,engine_1500) $(call last_output,slice_1500)
-	@sha256sum -c --quiet grade1500/release_1_2.sha256 && echo "release 1.2: the grade's layouts have the release build's checksums"
 
 $(foreach level,$(GRADE_LEVELS),$(eval $(call equivalence_rules,$(level))))
 .PHONY: equivalence-1500

@@ -109,36 +109,12 @@ release-lp: lowpower-sources
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp.toml --out $(BUILD)/slice_lp/release_record
 	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_slice_lp_bist.toml --out $(BUILD)/slice_lp/release_bist_record
 
-# Release 1.3 from a clean checkout
-# Every earlier layout is rebuilt first and must have its release run's checksums: releases 1.0
-# and 1.1 followed by the revision's layout, which takes release 1.0's engine, beside the 1.50 GHz
-# grade. The engine is signed off before the revision, whose levels check and power read its
-# report, and the release bars follow on the engine and both configurations.
-.PHONY: release-1.3 release-1.3-layouts release-1.3-grade
-release-1.3-layouts:
-	$(MAKE) synth layout eco1 release-1.1-layout
-	$(MAKE) layout-lp equivalence-lp cells-lp
-
-release-1.3-grade:
-	$(MAKE) grade-sources layout-1500 release-1.2-layout
-
-release-1.3:
-	@echo "release 1.3: start at $$(date -u +%T), commit $$(git rev-parse HEAD)"
-	@$(call side_by_side,release-1.3-layouts,release-1.3-grade)
-	@echo "release 1.3: engine sign-off from $$(date -u +%T)"
-	$(MAKE) signoff-qlb_engine
-	@echo "release 1.3: revision sign-off from $$(date -u +%T)"
-	$(MAKE) signoff-lp
-	@echo "release 1.3: release bars from $$(date -u +%T)"
-	$(SIGNOFF) run --release -j $(SIGNOFF_JOBS) signoff/qlb_engine.toml --out $(BUILD)/engine/release_record
-	$(MAKE) release-lp
-	@echo "release 1.3: end at $$(date -u +%T)"
-
 # Continuous integration of the revision
 # The bench, lock-step pair, proofs and synthesis run from the start. The layout takes release
 # 1.0's engine, so it follows the release layouts of CI's layout group.
-CI_LOWPOWER := bench-lp lockstep-lp-case lockstep-lp mutant-proofs-lp power-breakdown-cases liberty-compare-cases synth-lp
-CI_LOWPOWER_LAYOUT := layout-lp release-1.3-layout equivalence-lp
+CI_LOWPOWER := bench-lp bist-status-lp bist-status-before lockstep-lp-case lockstep-lp mutant-proofs-lp power-breakdown-cases \
+  liberty-compare-cases synth-lp
+CI_LOWPOWER_LAYOUT := layout-lp release-1.4-layout-lp equivalence-lp
 
 # Port timing of the revision's Liberty views against release 1.1's, corner by corner
 # Release 1.1's views are those that supply-pins-lp writes beside its abstract. The comparison is

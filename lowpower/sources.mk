@@ -71,10 +71,3 @@ equivalence-lp: equivalence-slice_lp
 bench-lp: lowpower-sources
 	@echo "bench: qlb_slice, low-power revision"
 	$(SIGNOFF) run -j $(THREADS) signoff/qlb_slice_lp.toml --only $(BENCH_CHECKS_slice) --out $(BUILD)/slice_lp/bench
-
-# Release 1.3 layout of the revision
-# The checksums are the release 1.3 run's (lowpower/release_1_3.sha256, written from that run's
-# build with sha256sum); a rebuild at four threads must repeat them.
-.PHONY: release-1.3-layout
-release-1.3-layout: $(call last_output,slice_lp)
-	@sha256sum -c --quiet lowpower/release_1_3.sha256 && echo "release 1.3: the revision's layout has the release run's checksums"

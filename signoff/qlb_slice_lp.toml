@@ -109,6 +109,18 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches keep hold between clock-gated branches of a scan chain"
 
+# BIST status bench
+# One run for each BIST fix, with a fault armed in one memory, as tests/bist_status/runs.txt lists
+[[extra_bench]]
+top = "qlb_bist_status_tb"
+files = ["tests/bist_status/qlb_bist_status_tb.sv"]
+plusargs = [
+    "+test=status_after_reset +sram_fault=g_sram[22]. +sram_fault_addr=139 +sram_fault_bit=17 +sram_fault_value=1",
+    "+test=status_after_request +sram_fault=g_sram[16]. +sram_fault_addr=65 +sram_fault_bit=40 +sram_fault_value=0",
+    "+test=status_after_sweep +sram_fault=g_sram[4]. +sram_fault_addr=187 +sram_fault_bit=3 +sram_fault_value=1",
+    "+test=run_bit_after_tms_reset +sram_fault=g_sram[9]. +sram_fault_addr=33 +sram_fault_bit=58 +sram_fault_value=0",
+]
+
 # Crossings
 [[crossing]]
 scheme = "reset"
