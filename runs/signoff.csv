@@ -50,19 +50,19 @@ qlb_slice_1500,bench_decision_latency_cycles,31
 qlb_slice_1500,bench_lookup_interval_cycles,3.999
 qlb_slice_1500,bench_workload_end_ns,6151.8
 qlb_slice_1500,bench_workload_start_ns,803.9
-qlb_slice_1500,cell_area_um2,8233.98
+qlb_slice_1500,cell_area_um2,8462.36
 qlb_slice_1500,core_area_um2,56784.7
 qlb_slice_1500,die_area_um2,58862.3
-qlb_slice_1500,excepted_endpoints,15028
+qlb_slice_1500,excepted_endpoints,15018
 qlb_slice_1500,exceptions,19
-qlb_slice_1500,hold_slack_ns,0.014131
+qlb_slice_1500,hold_slack_ns,0.014541
 qlb_slice_1500,max_delays_ns,10.6666
 qlb_slice_1500,period_ns,0.6666
-qlb_slice_1500,power_mw,197.945
-qlb_slice_1500,setup_slack_ns,0.018561
-qlb_slice_1500,synth_cells,48219
-qlb_slice_1500,timed_endpoints,92803
-qlb_slice_1500,wire_length_um,603616
+qlb_slice_1500,power_mw,199.035
+qlb_slice_1500,setup_slack_ns,0.025272
+qlb_slice_1500,synth_cells,49290
+qlb_slice_1500,timed_endpoints,93878
+qlb_slice_1500,wire_length_um,623340
 qlb_slice_eco1,bench_bist_cycles,10534
 qlb_slice_eco1,bench_cycles,9241
 qlb_slice_eco1,bench_decision_latency_cycles,31
@@ -90,19 +90,19 @@ qlb_slice_lp,bench_decision_latency_cycles,31
 qlb_slice_lp,bench_lookup_interval_cycles,3.999
 qlb_slice_lp,bench_workload_end_ns,6835.4
 qlb_slice_lp,bench_workload_start_ns,893.2
-qlb_slice_lp,cell_area_um2,8149.49
+qlb_slice_lp,cell_area_um2,8355.03
 qlb_slice_lp,core_area_um2,56784.7
 qlb_slice_lp,die_area_um2,58862.3
-qlb_slice_lp,excepted_endpoints,14736
+qlb_slice_lp,excepted_endpoints,14726
 qlb_slice_lp,exceptions,19
-qlb_slice_lp,hold_slack_ns,0.013432
+qlb_slice_lp,hold_slack_ns,0.013806
 qlb_slice_lp,max_delays_ns,10.7407
 qlb_slice_lp,period_ns,0.7407
-qlb_slice_lp,power_mw,98.4897
-qlb_slice_lp,setup_slack_ns,0.033871
-qlb_slice_lp,synth_cells,48283
-qlb_slice_lp,timed_endpoints,92254
-qlb_slice_lp,wire_length_um,612856
+qlb_slice_lp,power_mw,98.8713
+qlb_slice_lp,setup_slack_ns,0.032165
+qlb_slice_lp,synth_cells,49287
+qlb_slice_lp,timed_endpoints,93344
+qlb_slice_lp,wire_length_um,607690
 qlb_slice_lp_bist,bench_bist_cycles,10534
 qlb_slice_lp_bist,bench_bist_march_end_ns,41007.5
 qlb_slice_lp_bist,bench_bist_march_start_ns,33532
@@ -111,16 +111,16 @@ qlb_slice_lp_bist,bench_decision_latency_cycles,31
 qlb_slice_lp_bist,bench_lookup_interval_cycles,3.999
 qlb_slice_lp_bist,bench_workload_end_ns,6835.4
 qlb_slice_lp_bist,bench_workload_start_ns,893.2
-qlb_slice_lp_bist,cell_area_um2,8149.49
+qlb_slice_lp_bist,cell_area_um2,8355.03
 qlb_slice_lp_bist,core_area_um2,56784.7
 qlb_slice_lp_bist,die_area_um2,58862.3
 qlb_slice_lp_bist,excepted_endpoints,14736
 qlb_slice_lp_bist,exceptions,19
-qlb_slice_lp_bist,hold_slack_ns,0.013432
+qlb_slice_lp_bist,hold_slack_ns,0.013806
 qlb_slice_lp_bist,max_delays_ns,10.7407
 qlb_slice_lp_bist,period_ns,0.7407
-qlb_slice_lp_bist,power_mw,175.698
-qlb_slice_lp_bist,setup_slack_ns,0.033871
-qlb_slice_lp_bist,synth_cells,48283
+qlb_slice_lp_bist,power_mw,175.821
+qlb_slice_lp_bist,setup_slack_ns,0.032165
+qlb_slice_lp_bist,synth_cells,49287
 qlb_slice_lp_bist,timed_endpoints,92254
-qlb_slice_lp_bist,wire_length_um,612856
+qlb_slice_lp_bist,wire_length_um,607690
