@@ -173,7 +173,7 @@ Every exception is listed here with its reason, and each has the same reason as 
      - The only path is the BIST run bit into the two-flop synchronizer in ``qlb_mbist``. One ``clk`` cycle without clock latency leaves the first stage a whole cycle to resolve.
    * - ``set_max_delay -ignore_clock_latency`` 740.7 ps from ``clk`` to ``tck``, hold cut
      - all
-     - The paths are the BIST done flag into its two-flop synchronizer in ``qlb_tap``, and the status words (fail bits and first failing addresses) into the BIST_STATUS register. The status stops changing at least 256 cycles before done rises, and the TAP captures it only while the synchronized done is high. With the same bound on both, the words settle before done even reaches its synchronizer.
+     - The paths are the BIST done flag into its two-flop synchronizer in ``qlb_tap``, and the status words (fail bits and first failing addresses) into the TAP's ``tck`` copy of them. The copy loads only while the synchronized done is low and holds from the edge at which it reads high, and BIST_STATUS captures the copy only while the synchronized done is high. The words stop changing at least 256 cycles before done rises, so the copy's last load takes settled words, and a reset or a run start that clears the words within the synchronizer's lag leaves the copy whole. With the same bound on both paths, the words settle before done reaches its synchronizer. Releases 1.0 to 1.3 have no copy: BIST_STATUS captures the words directly, and a capture within two ``tck`` edges after done falls can sample them as they clear.
    * - ``set_case_analysis`` on ``test_mode``, ``scan_en`` and the wrappers' select registers
      - per mode
      - as in the modes table
@@ -265,7 +265,7 @@ Every exception of the release is kept with its reason. Each reason was read aga
    * - ``set_max_delay -ignore_clock_latency`` from ``clk`` to ``tck``, hold cut
      - 666.6 ps
      - +222.2 ps
-     - holds: the status words stop changing 256 ``clk`` cycles (170.7 ns) before done rises, still far longer than done's two-flop synchronizer on ``tck`` (40 ns), and one cycle bounds both
+     - holds: the status words stop changing 256 ``clk`` cycles (170.7 ns) before done rises, still far longer than done's two-flop synchronizer on ``tck`` (40 ns), one cycle bounds both, and the TAP's copy of the words holds while the synchronized done is high
    * - ``set_max_delay`` 10 ns from ``scan_en`` and ``test_mode``, hold cut (flow files)
      - 10 ns
      - not timed in sign-off modes

@@ -184,7 +184,7 @@ Release 1.3 is a low-power implementation of the 1.35 GHz slice with release 1.1
      - Only releases 1.0 and 1.1 had layout checksums, and a clean build of the 1.50 GHz grade gave a different layout from its build in the working tree, because the stamps did not follow the scripts under ``flow/common``. A change that the revision made to a shared stage script would have changed the earlier layouts unseen.
      - medium
      - A flow change for the revision is a setting whose default keeps the released behaviour. The grade's layouts get checksums from a clean rebuild, each stamp follows every script that its stage reads, CI compares the checksums of every earlier layout that it builds, and the release run stops on a difference.
-     - CI's comparison of the layouts of releases 1.0, 1.1 and 1.2 with their checksums (``release-1.1-layout`` and ``release-1.2-layout``), and of the revision's with the release 1.3 run's (``release-1.3-layout``); the release 1.3 run, which rebuilt all three earlier releases with their checksums; ``make stamp-cases``, in which a change planted in a shared script must make stale exactly the stamps of the stages that read it
+     - CI's comparison of the layouts of releases 1.0 and 1.1 with their checksums (``release-1.1-layout``), and of release 1.4's two slices and the grade's engine with the release 1.4 build's (``release-1.4-layout-lp`` and ``release-1.4-layout-1500``); the release 1.3 run, which rebuilt all three earlier releases with their checksums; ``make stamp-cases``, in which a change planted in a shared script must make stale exactly the stamps of the stages that read it
    * - P3
      - A gate's enable must arrive one gate delay and the gate's setup earlier than ``ce_in`` needs it. The server-table enables come from the engines' done and server ID through the engine select, late and behind hold buffers, and cannot be formed a stage earlier without changing the engine.
      - medium
@@ -197,3 +197,38 @@ Release 1.3 is a low-power implementation of the 1.35 GHz slice with release 1.1
      - sign-off's timing in the ``capture`` mode and ``make memory-gates-lp`` in capture; the test part of the plan (design plan, section Low power 1350) and the integration notes
 
 The revision's plan was also checked and found sound in these points: the memories' power of 87.2 mW on their clock pins and 3.1 mW of leakage against the 90.5 mW measured, about 97 mW of workload power in sign-off's terms with the gates against the goal of 110 mW, about 175 mW on the BIST run at a drop of about 1.69% on release 1.1's grid, read data held by the wrapper's register, the first access after the enable rises, the BIST compare and status, scan shift with no flop on the memory clock branches, the memory paths' margin at 740.7 ps, the SLVT and hold-buffer shares, and CI's time.
+
+BIST fixes
+----------
+
+Four faults of the TAP and the BIST controller were found in the released RTL, which every release shares, by cases worked through the TAP with ``clk`` at 740.7 ps, ``tck`` at 20 ns and a stuck-at fault armed in one memory. They are fixed in both slices of release 1.4 (interface specification revision 1.4, section Revisions). The table keeps each fault with its fix and the bench run that covers it. The runs belong to the BIST status bench (verification plan, section BIST status bench), and each fails on the released RTL and passes on the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - After a run that names memory 22 at row 139, ``rst_n`` asserted 41 ns before the rising ``tck`` edge of a BIST_STATUS capture. The TAP captured the words straight from ``clk`` while its synchronized done, two ``tck`` edges late, still read 1, so the capture shifted out done at 1 and 217 zeros, which a tester takes for a pass. A run start clears the words six cycles after done falls and gives the same.
+     - high
+     - The TAP captures a ``tck`` copy of the words, loaded while the synchronized done is 0 and held while it is 1. The crossing waiver and the SDC comment describe the copy.
+     - ``status_after_reset``
+   * - B2
+     - A run requested 6 cycles after a HASH_KEY is accepted waits for the HASH_KEY's sweep, and done stayed 1 until the sweep ended. The quickest BIST_STATUS capture after the request, 11 ``tck`` edges after Update-DR, read the previous run's result, and the procedure took it for the new run's.
+     - high
+     - A request clears done as soon as it reaches ``clk``, in every state of the controller.
+     - ``status_after_request`` at 740.7 ps. At 666.6 ps the sweep ends before the quickest capture can see done, so the grade's run passes without the fix too.
+   * - B3
+     - A HASH_KEY or AFFINITY_CLEAR after a run that names memory 4 at row 187. Every affinity sweep set done to 0 on its way out, so the result read 218 zeros, although the integration notes tell the host to configure the slice after a run.
+     - high
+     - A sweep that does not follow a run leaves done and the status as they are.
+     - ``status_after_sweep``
+   * - B4
+     - A power-up through ``tms`` with ``trst_n`` high keeps the run bit's power-up value, because Test-Logic-Reset did not clear it. With the bit at 1, the documented write of 1 started no run, and done never rose.
+     - medium
+     - Test-Logic-Reset clears the run bit however it is reached. A run in progress goes on, because only a rising run bit starts one.
+     - ``run_bit_after_tms_reset``, which leaves the run bit at 1 through the TAP and then resets the TAP through ``tms``

@@ -198,6 +198,8 @@ The port budgets count from the mean clock arrival at the slice's registers. Bal
      - Asserted at any time. It is synchronized to ``clk`` on both edges, and the logic is in reset from the third rising edge of ``clk`` after the first one that sees it low. Everything in flight is discarded. It clears the slots, the Toeplitz key and the epoch, aborts a BIST run and clears the BIST status. It does not touch the TAP, and a run bit left at 1 in the TAP does not start a run afterwards.
    * - ``trst_n``
      - Puts the TAP controller in Test-Logic-Reset, selects IDCODE and clears the BIST run bit. Traffic goes on, and a BIST run in progress runs to its end.
+   * - Test-Logic-Reset through ``tms``
+     - Selects IDCODE and clears the BIST run bit, as ``trst_n`` does. A BIST run in progress runs to its end.
    * - ``rst_n`` with ``test_mode`` at 1
      - The synchronizer is bypassed, and ``rst_n`` resets the ``clk`` domain at the next edge. This is for scan test only.
 
@@ -329,7 +331,7 @@ The TAP is an IEEE 1149.1 controller. You can chain it behind the chip's TAP con
      - BYPASS
      - 1 bit, captures 0
 
-The IDCODE holds version 4'h1 (bits 31:28; 4'h0 in release 1.0), part number 16'h0010 (bits 27:12), manufacturer 11'h000 (bits 11:1) and a fixed 1. Set the manufacturer field through the ``IDCODE_VALUE`` parameter of ``qlb_tap``. ``tdo`` changes on the falling edge of ``tck`` and is driven to 0 outside Shift-IR and Shift-DR, because a slice port has no tri-state driver. On a shared chain you must select it with a multiplexer.
+The IDCODE holds the version in bits 31:28 (4'h4 in the 1.35 GHz slice and 4'h5 in the 1.50 GHz grade of release 1.4, the earlier ones in the interface specification, section Revisions), part number 16'h0010 (bits 27:12), manufacturer 11'h000 (bits 11:1) and a fixed 1. Set the manufacturer field through the ``IDCODE_VALUE`` parameter of ``qlb_tap``. ``tdo`` changes on the falling edge of ``tck`` and is driven to 0 outside Shift-IR and Shift-DR, because a slice port has no tri-state driver. On a shared chain you must select it with a multiplexer.
 
 Memory BIST
 -----------
@@ -341,7 +343,7 @@ To test the memories through the TAP:
 #. Capture BIST_STATUS once more and shift out all 218 bits, least significant first.
 #. Load BIST_CTRL with 0 before the next run.
 
-When the request reaches ``clk``, both readies fall and the slice drains. The controller then runs March C- with four data backgrounds on all 24 memories, sweeps every row to zero, sets done and raises the readies. A run took 10,534 ``clk`` cycles in the sign-off bench (release run). Both tables are empty afterwards, so you must write the server tables again before lookups can hit. The slots, the AES keys and the Toeplitz key are kept.
+When the request reaches ``clk``, done falls and both readies fall, and the slice drains. The controller then runs March C- with four data backgrounds on all 24 memories, sweeps every row to zero, sets done and raises the readies. A run took 10,534 ``clk`` cycles in the sign-off bench (release run). Both tables are empty afterwards, so you must write the server tables again before lookups can hit. The slots, the AES keys and the Toeplitz key are kept.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +359,7 @@ When the request reaches ``clk``, both readies fall and the slice drains. The co
    * - 217:26
      - first failing row of memory *i* in bits 26 + 8\ *i* + 7 to 26 + 8\ *i*
 
-While done is 0 the whole register captures as 0. Memories 0 to 3 hold the server table of slot 0, 4 to 7 that of slot 1, and 8 to 23 the affinity cache (way *w*, bank *b* in memory 8 + 4\ *w* + *b*). A memory with no fail reads its row as 0.
+While done, as the TAP synchronizes it to ``tck``, is 0, the whole register captures as 0. A configuration after the run keeps done and the result, so the host can configure the slice before the tester reads it. Memories 0 to 3 hold the server table of slot 0, 4 to 7 that of slot 1, and 8 to 23 the affinity cache (way *w*, bank *b* in memory 8 + 4\ *w* + *b*). A memory with no fail reads its row as 0.
 
 Power
 -----

@@ -5,7 +5,7 @@ The slice takes one parsed packet header at a time from the parser and returns o
 
 This document specifies everything that you can see at the ports and registers of `qlb_slice`. It is written so that a testbench can be built from it alone. The internal pipeline is described in the design plan.
 
-This is revision 1.3. The slice comes in two speed grades, 1.35 GHz and 1.50 GHz, with the function of revision 1.1 cycle for cycle, the same ports and the same budgets in picoseconds. The grades differ only in the clock period and in the IDCODE version field, which is 1 for the 1.35 GHz grade of revision 1.1 and 2 for the 1.50 GHz grade. Revision 1.3 is a low-power implementation of the 1.35 GHz grade. It has the function of revision 1.1 cycle for cycle at the same clock, with the same ports and budgets, and its registers differ from revision 1.1's only in the IDCODE version field, which is 3. Revision 1.1 differs from revision 1.0 in two places: a HOST decision carries the reason of the failed server-ID check in its backend field, and the IDCODE version field is 1. Section Revisions lists each change with the behaviour before it.
+This is revision 1.4. The slice comes in two speed grades with the same ports and the same budgets in picoseconds: the 1.35 GHz grade, a low-power implementation that gates the clock of each memory, and the 1.50 GHz grade. Both have the function of revision 1.1 cycle for cycle, except where revision 1.4 corrects the memory BIST's status, done flag and run bit, and they differ only in the clock period and in the IDCODE version field, which is 4 at 1.35 GHz and 5 at 1.50 GHz. Section Revisions lists each change with the behaviour before it, and the IDCODE of every earlier slice, so that you can tell a slice of an earlier revision by its IDCODE.
 
 Ports
 -----
@@ -367,14 +367,14 @@ Resets
 
 ``rst_n`` is synchronized to ``clk`` on both edges. Call the first rising edge of ``clk`` at which ``rst_n`` is low edge *r*. The ready registers are cleared at edge *r* + 2, so no transfer takes place on ``desc`` or ``mig`` at edge *r* + 3 or later, and the logic behind them resets at edge *r* + 3. No transfer is therefore accepted by logic in reset. Transfers at edges up to *r* + 2 have been accepted, but everything in flight is discarded by the reset: lookups, configurations and migrations accepted before edge *r* + 3, and decisions not yet transferred, are lost without a decision. The ``dec_valid`` register is cleared at edge *r* + 3, so the last decision that can be transferred is at edge *r* + 3.
 
-The reset clears the slots (not live, configuration ID 0, prefix 0, key 0), the Toeplitz key and the epoch. It does not change the TAP. It aborts a BIST run in progress and clears the BIST status (done 0, no fails). A BIST run bit left at 1 in the TAP does not start a run after the reset.
+The reset clears the slots (not live, configuration ID 0, prefix 0, key 0), the Toeplitz key and the epoch. It does not change the TAP. It aborts a BIST run in progress and clears the BIST status (done 0, no fails) at edge *r* + 3, which BIST_STATUS shows as section Test access port states. A BIST run bit left at 1 in the TAP does not start a run after the reset.
 
 When ``rst_n`` rises, the slice leaves reset within 3 edges and sweeps every row of all 24 memories, which invalidates both tables. The readies rise when the sweep ends. Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, the readies are first high at an edge from 257 to 271. A descriptor or migration presented from that point is accepted at the first edge at which its ready is high. Keys, slots and tables must be loaded again before lookups can hit.
 
 ``trst_n``
 ~~~~~~~~~~
 
-``trst_n`` puts the TAP controller in Test-Logic-Reset at once, selects IDCODE and clears the BIST run bit. It does not affect the ``clk`` domain: traffic goes on, and a BIST run in progress continues to its end. The TAP accepts a command from the first rising edge of ``tck`` after ``trst_n`` rises.
+``trst_n`` puts the TAP controller in Test-Logic-Reset at once, selects IDCODE and clears the BIST run bit. Test-Logic-Reset reached through ``tms`` also clears the run bit, at the first rising edge of ``tck`` in that state. Neither affects the ``clk`` domain: traffic goes on, and a BIST run in progress continues to its end, because only a rising run bit starts a run. The TAP accepts a command from the first rising edge of ``tck`` after ``trst_n`` rises.
 
 Test access port
 ----------------
@@ -390,7 +390,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The inst
      - Length
    * - 4'b0001
      - IDCODE
-     - Device identification, 32'h1001_0001 in the 1.35 GHz grade of revision 1.1, 32'h2001_0001 in the 1.50 GHz grade and 32'h3001_0001 in revision 1.3 (revision 1.0: 32'h0001_0001)
+     - Device identification, 32'h4001_0001 at 1.35 GHz and 32'h5001_0001 at 1.50 GHz (earlier revisions in section Revisions)
      - 32
    * - 4'b1000
      - BIST_CTRL
@@ -409,7 +409,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. The inst
      - Bypass, captures 0
      - 1
 
-IDCODE is selected in Test-Logic-Reset. The IDCODE's version field (bits 31:28) is 4'h3 for revision 1.3, 4'h2 for the 1.50 GHz grade, 4'h1 for the 1.35 GHz grade of revision 1.1, and was 4'h0 for revision 1.0. Each of these has its own scan chain definition, so a tester reads the version before it picks the definition. The manufacturer field (bits 11:1) is 0 and is set at chip integration.
+IDCODE is selected in Test-Logic-Reset. The IDCODE's version field (bits 31:28) is 4'h4 for the 1.35 GHz grade and 4'h5 for the 1.50 GHz grade. Earlier slices have 4'h0 to 4'h3 (section Revisions). Each version has its own scan chain definition, so a tester reads the version before it picks the definition. The manufacturer field (bits 11:1) is 0 and is set at chip integration.
 
 BIST_CTRL captures the current run bit and loads it in Update-DR.
 
@@ -429,12 +429,12 @@ BIST_STATUS is captured in Capture-DR and shifted out least significant bit firs
    * - 217:26
      - first failing address of memory *i* in bits 26 + 8\ *i* + 7 to 26 + 8\ *i*
 
-While done is 0 the fail bits and addresses read as 0. The first failing address of a memory without a fail reads as 0.
+BIST_STATUS sees done through a two-flop synchronizer on ``tck``, and its other bits come from a copy of the result that holds while the synchronized done is 1. After done falls, a capture at one of the next three rising edges of ``tck`` reads either the last result whole or all 218 bits as 0, and every later capture reads all bits as 0 until done rises again. After done rises, captures read all bits as 0 for up to three more rising edges of ``tck``, and then the new result whole. The first failing address of a memory without a fail reads as 0.
 
 Memory BIST
 ~~~~~~~~~~~
 
-A BIST run starts when the run bit changes from 0 to 1. Write 1 to BIST_CTRL to start a run, and 0 before starting the next one. A 0 and then a 1 written during a run start one more run, which follows the first before the readies return. The slice first drains (see Ordering) and then runs March C- (10 operations per address) with four data backgrounds (all zeros, 5555, 3333 and 0F0F hexadecimal, each also inverted) on all 24 memories in parallel. It then sweeps every row, which invalidates both tables, sets done and raises both readies. The run keeps the slots, the AES keys and the Toeplitz key. From the rising edge of ``tck`` at which Update-DR loads the run bit, the readies return within 50,000 cycles of ``clk``. With an idle slice this takes about 10,600 cycles. done stays 1, and the status stays unchanged, until the next run starts.
+A BIST run starts when the run bit changes from 0 to 1. Write 1 to BIST_CTRL to start a run, and 0 before starting the next one. A 0 and then a 1 written during a run start one more run, which follows the first before the readies return. The slice first drains (see Ordering) and then runs March C- (10 operations per address) with four data backgrounds (all zeros, 5555, 3333 and 0F0F hexadecimal, each also inverted) on all 24 memories in parallel. It then sweeps every row, which invalidates both tables, sets done and raises both readies. The run keeps the slots, the AES keys and the Toeplitz key. From the rising edge of ``tck`` at which Update-DR loads the run bit, the readies return within 50,000 cycles of ``clk``. With an idle slice this takes about 10,600 cycles. done stays 1, and the status stays unchanged, until the next run is requested or ``rst_n`` is asserted. Configuration operations do not change them. done falls when the request reaches ``clk``, also when the run must first wait for a configuration to be applied.
 
 A fail bit is sticky for the run, and the address is that of the first failing read in the memory. The memories are numbered as follows.
 
@@ -510,3 +510,5 @@ Revisions
      - A second speed grade runs ``clk`` at 666.6 ps (1.50 GHz). Its IDCODE is 32'h2001_0001, with version 4'h2, because its scan chains differ. Every port, register, budget and cycle count is that of revision 1.1, which the 1.35 GHz grade keeps unchanged, IDCODE included.
    * - 1.3
      - A low-power implementation of the 1.35 GHz grade gates the clock of each memory with the memory's enable (design plan, section Low power 1350). It has the function of revision 1.1 cycle for cycle at 740.7 ps. Its IDCODE is 32'h3001_0001, with version 4'h3, because its scan chains differ. Every port, budget and cycle count, and every register but the IDCODE, is that of revision 1.1. The 1.35 GHz grade of revision 1.1 and the 1.50 GHz grade are unchanged, IDCODE included.
+   * - 1.4
+     - The low-power implementation of the 1.35 GHz grade and the 1.50 GHz grade take four corrections of the memory BIST. BIST_STATUS captures a ``tck`` copy of the result (section Test access port). Before, a capture within about two ``tck`` cycles after ``rst_n`` or a run request cleared done could read done as 1 with fail bits and addresses cleared or changing. done falls when a run request reaches ``clk`` in every state (section Memory BIST). Before, a request that met a configuration's sweep left done at 1, with the last result, until the sweep ended. A configuration after a run keeps done and the status. Before, HASH_KEY and AFFINITY_CLEAR cleared them. Test-Logic-Reset clears the run bit however it is reached (section ``trst_n``). Before, only ``trst_n`` cleared it, so after a power-up through ``tms`` a run bit that came up as 1 made the next write of 1 start nothing. The IDCODEs are 32'h4001_0001 (1.35 GHz, version 4'h4) and 32'h5001_0001 (1.50 GHz, version 4'h5), because the scan chains differ. The 1.35 GHz grade of revision 1.1 (IDCODE 32'h1001_0001) and the slices of revisions 1.2 and 1.3 (32'h2001_0001 and 32'h3001_0001) keep the behaviour before these corrections.

@@ -144,7 +144,7 @@ Clocks, resets and modes
 
 ``rst_n`` is synchronized to ``clk`` on both edges by ``qlb_reset_sync``, three flops that are not on a scan chain. The port reset, after two flops, resets the ready pin registers. The core reset, one flop later, resets all other logic, so a ready is low before the logic behind it resets and no transfer can be accepted by logic in reset. With ``test_mode`` high both outputs follow ``rst_n`` directly. All other ``clk`` flops use synchronous reset, because no ASAP7 scan flop has an asynchronous one. The core reset is ORed into every clock-gate enable, so that a gated flop is reset whatever its gate's state at power-up.
 
-``trst_n`` resets the TAP alone, asynchronously. Crossings use ``qlb_sync`` (two flops). The BIST run bit crosses from ``tck`` into ``clk`` through a ``qlb_sync`` whose flops reset to one, and the edge register behind it also resets to one, so neither reset alone can start a run, even with the run bit left at one. The BIST done flag crosses into ``tck`` through a ``qlb_sync``, and the status words cross as data held stable while done is high.
+``trst_n`` resets the TAP alone, asynchronously, and Test-Logic-Reset clears the BIST run bit however it is reached. Crossings use ``qlb_sync`` (two flops). The BIST run bit crosses from ``tck`` into ``clk`` through a ``qlb_sync`` whose flops reset to one, and the edge register behind it also resets to one, so neither reset alone can start a run, even with the run bit left at one. The BIST done flag crosses into ``tck`` through a ``qlb_sync``. The status words cross into a ``tck`` copy that loads while the synchronized done is low and holds while it is high, and BIST_STATUS captures the copy, so a capture never samples a word that ``clk`` is changing. Releases 1.0 to 1.3 capture the words directly and keep the run bit in Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ Production test
 
 Every ``clk`` flop is a scan flop except the reset synchronizer's three. The TAP's ``tck`` flops are not scanned, since the TAP must stay operable during scan. There are 24 chains. Each engine exposes four segments, so with six engines every chain passes through exactly one engine segment. Chains are stitched after global placement in placement order, balanced to within two flops, with a lockup latch (``DLLx1``) wherever a chain passes from one clock-gated branch to another, the engine boundaries included.
 
-The MBIST controller runs March C- (10 operations per address) with four data backgrounds on all 24 memories in parallel. One run takes 4 x 10 x 256 = 10,240 cycles of marching, plus the 256-cycle sweep and a few cycles of pipeline, about 10,600 cycles against the limit of 50,000. Each wrapper registers the controller's broadcast before it reaches its macro, compares its own read data, and keeps a sticky fail bit and the first failing address. A BIST start is handled like a configuration drain before the wrappers select BIST.
+The MBIST controller runs March C- (10 operations per address) with four data backgrounds on all 24 memories in parallel. One run takes 4 x 10 x 256 = 10,240 cycles of marching, plus the 256-cycle sweep and a few cycles of pipeline, about 10,600 cycles against the limit of 50,000. Each wrapper registers the controller's broadcast before it reaches its macro, compares its own read data, and keeps a sticky fail bit and the first failing address. A BIST start is handled like a configuration drain before the wrappers select BIST. A request clears done as soon as it reaches ``clk``, also when it waits for a configuration's sweep, and only the sweep that ends a run sets done again, so a configuration's sweep after a run keeps the result.
 
 Power
 -----
@@ -228,7 +228,7 @@ In each memory row the macros stand in back-to-back pairs, one mirrored, so that
 Grade 1500
 ----------
 
-A second speed grade runs ``clk`` at 666.6 ps (1.50 GHz) at SS, 0.63 V and 100 C. It has the function of release 1.1 cycle for cycle, the same outline and the same pins, so a chip floorplan takes either grade. Its levels are ``qlb_engine_1500`` and ``qlb_slice_1500``. The grade is built from release 1.1's sources and its own patches in ``grade1500/``, which ``make grade-sources`` applies to a copy, and its layouts use the release flow with the settings of ``flow/grade_1500.tcl``. Release 1.1's sources, constraints and layouts are untouched.
+A second speed grade runs ``clk`` at 666.6 ps (1.50 GHz) at SS, 0.63 V and 100 C. It has the function of release 1.1 cycle for cycle, the same outline and the same pins, so a chip floorplan takes either grade. Its levels are ``qlb_engine_1500`` and ``qlb_slice_1500``. The grade is built from release 1.1's sources, its own patches in ``grade1500/`` and the BIST fixes (section BIST fixes), which ``make grade-sources`` applies to a copy, and its layouts use the release flow with the settings of ``flow/grade_1500.tcl``. Release 1.1's sources, constraints and layouts are untouched.
 
 Clocking
 ~~~~~~~~
@@ -349,12 +349,12 @@ The memories are not on the scan chains. In shift, ``scan_en`` holds every memor
 Verification
 ~~~~~~~~~~~~
 
-The revision's bench is the locked bench with ``lowpower/02_idcode_bench.patch``, which changes the expected IDCODE and prints the march times. The lock-step simulation (``make lockstep-lp``) runs release 1.1's patched RTL, with the revision's IDCODE, beside the revision's RTL under every bench run and compares every output in every cycle. ``make lockstep-lp-case`` plants a one-cycle delay on ``dec_valid`` and must fail.
+The revision's bench is the locked bench with ``lowpower/02_idcode_bench.patch``, which changes the expected IDCODE and prints the march times. The lock-step simulation (``make lockstep-lp``) runs release 1.1's patched RTL, with the BIST fixes and the revision's IDCODE, beside the revision's RTL under every bench run and compares every output in every cycle. ``make lockstep-lp-case`` plants a one-cycle delay on ``dec_valid`` and must fail.
 
 Sources and flow
 ~~~~~~~~~~~~~~~~
 
-The revision is built from release 1.1's sources, with change 1's patches in ``eco/``, and its own patches in ``lowpower/``, which ``make lowpower-sources`` applies in that order to a copy in the build folder. The released sources are untouched.
+The revision is built from release 1.1's sources, with change 1's patches in ``eco/``, its own patches in ``lowpower/`` and the BIST fixes (section BIST fixes), which ``make lowpower-sources`` applies in that order to a copy in the build folder. The released sources are untouched.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +376,28 @@ Release
 ~~~~~~~
 
 ``make signoff-lp`` builds the copy and the layout, checks equivalence and the cell mix, signs off both configurations, and runs the own checks, flow slack, flat timing, the power comparison, the hand-off package (``build/handoff_lp``) and the supply-pin comparison. The slice's levels check and its power read the engine's sign-off report, so ``make signoff-lp`` signs off ``qlb_engine`` first when the engine's record is missing. ``make release-lp`` applies the release bars to both configurations. The release run starts from a clean checkout and signs off ``qlb_engine`` first, with its release bars, and then both configurations.
+
+BIST fixes
+----------
+
+Release 1.4 fixes four faults of the TAP and the BIST controller (interface specification revision 1.4) in the two slices in production, the low-power revision of the 1.35 GHz grade and the 1.50 GHz grade. The released sources stay as they are. ``bist_fixes/`` holds the fixes as patches, which ``make lowpower-sources`` and ``make grade-sources`` apply after each slice's own patches, followed by the slice's IDCODE from ``bist_fixes/lowpower/`` or ``bist_fixes/grade1500/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``01_tap_status_copy.patch``
+     - a ``tck`` copy of the fail bits and addresses in ``qlb_tap``, loaded while the synchronized done is 0 and held while it is 1, which BIST_STATUS captures in place of the ``clk`` words
+   * - ``02_tap_reset_run_bit.patch``
+     - Test-Logic-Reset clears the run bit
+   * - ``03_mbist_done_on_request.patch``
+     - a run request clears done in every state of ``qlb_mbist``
+   * - ``04_mbist_sweep_keeps_done.patch``
+     - a sweep that follows no run leaves done as it is
+   * - ``lowpower/01_idcode_rtl.patch``, ``grade1500/01_idcode_rtl.patch``
+     - IDCODE 32'h4001_0001 and 32'h5001_0001
+   * - ``lowpower/02_idcode_bench.patch``, ``grade1500/02_idcode_bench.patch``
+     - the bench's expected IDCODE
+
+The copy adds 216 ``tck`` flops (24 fail bits and 192 address bits), which are not on a scan chain, like every ``tck`` flop. Its crossing keeps the existing exception from ``clk`` to ``tck``, one ``clk`` period without clock latency. The other fixes change logic only. Each slice is laid out again with its release flow and settings, so its scan chains are stitched again and get a new definition and IDCODE version. The engines are unchanged: the revision keeps release 1.0's engine and the grade release 1.2's.

@@ -82,7 +82,7 @@ BIST status register
    * - 217:26
      - first failing row of memory *i* in bits 26 + 8\ *i* + 7 to 26 + 8\ *i*
 
-While done is 0, the whole register captures as 0. The memory numbering is given in the Fjordic-QLB slice interface, section Memory BIST. A fail bit is set by the first read in its memory that returns a word other than the one written, and the row of that read is kept until the next run starts.
+While the synchronized done is 0, the whole register captures as 0 (section Clock crossings). The memory numbering is given in the Fjordic-QLB slice interface, section Memory BIST. A fail bit is set by the first read in its memory that returns a word other than the one written, and the row of that read is kept until the next run is requested or ``rst_n`` is asserted. Configuration operations keep it.
 
 Running the BIST
 ----------------
@@ -94,7 +94,7 @@ To run the BIST:
 #. Capture BIST_STATUS once more and shift out all 218 bits.
 #. Before the next run, load BIST_CTRL with 0. Writing 1 while the run bit is already 1 starts nothing.
 
-When the request reaches ``clk``, both readies fall and the slice drains. Transfers can still take place up to the fourth rising edge of ``clk`` after the Update-DR edge, and the readies are low from the fifth. The slice waits until every accepted lookup has decided and every accepted migration and configuration has completed. The controller then runs March C- with four data backgrounds, sweeps every row of all 24 memories to zero, sets done and raises the readies. Both tables are empty afterwards, so you must write the server tables again before lookups can hit.
+When the request reaches ``clk``, done falls, in every state of the controller, and both readies fall and the slice drains. A request that meets a configuration's sweep starts the run when the sweep ends. Transfers can still take place up to the fourth rising edge of ``clk`` after the Update-DR edge, and the readies are low from the fifth. The slice waits until every accepted lookup has decided and every accepted migration and configuration has completed. The controller then runs March C- with four data backgrounds, sweeps every row of all 24 memories to zero, sets done and raises the readies. Both tables are empty afterwards, so you must write the server tables again before lookups can hit.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +139,8 @@ Resets
      - Test-Logic-Reset at once, IDCODE selected, run bit cleared
      - a run in progress goes on to its end, done and the status are kept
    * - Test-Logic-Reset through ``tms``
-     - IDCODE selected, run bit unchanged
-     - unaffected
+     - IDCODE selected, run bit cleared at the first rising edge of ``tck`` in the state
+     - a run in progress goes on to its end, done and the status are kept
 
 After ``rst_n`` rises, the slice sweeps every row of all 24 memories before the readies rise. The unit testbench measured ``hold`` falling 261 cycles after ``rst_n`` rose, so the ready pin registers rise at 262.
 
@@ -149,9 +149,9 @@ Clock crossings
 
 The run bit crosses into ``clk`` through a two-flop synchronizer whose flops reset to 1, followed by an edge register that also resets to 1. A run is requested only when the synchronized bit rises while the edge register holds 0. A run bit held at 1 across ``rst_n`` therefore never looks like a new request, and ``trst_n`` only makes the bit fall.
 
-Done crosses into ``tck`` through a two-flop synchronizer without a reset. It is a level, so it is correct two ``tck`` edges after any reset, before Capture-DR can be reached. The fail bits and rows are not synchronized. They are held stable by the ``clk`` domain while done is 1 and are captured only in Capture-DR, and as zeros while the synchronized done is 0.
+Done crosses into ``tck`` through a two-flop synchronizer without a reset, so the synchronized done follows done up to three ``tck`` edges late, after a reset of either domain too. The fail bits and rows cross into a ``tck`` copy, loaded at every rising edge of ``tck`` while the synchronized done is 0 and held while it is 1. The words stop changing at least 256 cycles of ``clk`` before done rises, so the copy's last load takes settled words. ``rst_n`` and a run request clear the words within the synchronizer's lag, but the copy keeps the last result whole until the synchronized done falls. BIST_STATUS captures the copy while the synchronized done is 1, and zeros while it is 0, so a capture never samples a word that ``clk`` is changing.
 
-The TAP controller state, the instruction, the run bit and ``tdo`` are reset asynchronously by ``trst_n``. They use the kit's set-reset flip-flop through ``qlb_async_reset_flop``, because synthesis keeps that cell out of inferred logic. None of the ``tck`` flip-flops are on a scan chain.
+The TAP controller state, the instruction, the run bit and ``tdo`` are reset asynchronously by ``trst_n``, and Test-Logic-Reset clears the run bit too, because only its rise starts a run and a power-up through ``tms`` would otherwise leave the flop's power-up value. The copy of the status words has no reset. They use the kit's set-reset flip-flop through ``qlb_async_reset_flop``, because synthesis keeps that cell out of inferred logic. None of the ``tck`` flip-flops are on a scan chain.
 
 Memory wrappers
 ---------------

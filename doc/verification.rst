@@ -437,7 +437,7 @@ With the RTL of revision 1.1 under the grade's bench, the ``affinity_cases`` run
 Lock-step simulation
 ~~~~~~~~~~~~~~~~~~~~
 
-The bench checks the ports against the reference model, and the lock-step simulation checks that the grade's RTL is also cycle-exact to release 1.1 at every output. The reference is release 1.1's RTL with only ``01_idcode_rtl.patch`` added, so that both read the same IDCODE. The design is the grade's RTL with all of its patches. Both run in one simulation under the grade's bench. ``scripts/lockstep.py`` copies each tree with every module and package renamed (``ref_`` and ``dut_``) and writes a wrapper module named ``qlb_slice`` with the slice's ports and parameter. The wrapper instantiates both copies (``u_reference`` and ``u_design``), drives the bench from the design's outputs, and compares all six outputs (``desc_ready``, ``dec_valid``, ``dec_data``, ``mig_ready``, ``tdo`` and ``scan_out``) with the reference's at both edges of ``clk`` and ``tck``. Each compared value is the one that the output held just before the edge, which is what a register at that edge would capture. Values are compared in four states, so an unknown value on one side only is a mismatch.
+The bench checks the ports against the reference model, and the lock-step simulation checks that the grade's RTL is also cycle-exact to release 1.1 at every output. The reference is release 1.1's RTL with the BIST fixes of ``bist_fixes/`` and the grade's IDCODE patch of ``bist_fixes/grade1500/`` added, so that both read the same IDCODE and run the same BIST controller and TAP. The design is the grade's RTL with all of its patches. Both run in one simulation under the grade's bench. ``scripts/lockstep.py`` copies each tree with every module and package renamed (``ref_`` and ``dut_``) and writes a wrapper module named ``qlb_slice`` with the slice's ports and parameter. The wrapper instantiates both copies (``u_reference`` and ``u_design``), drives the bench from the design's outputs, and compares all six outputs (``desc_ready``, ``dec_valid``, ``dec_data``, ``mig_ready``, ``tdo`` and ``scan_out``) with the reference's at both edges of ``clk`` and ``tck``. Each compared value is the one that the output held just before the edge, which is what a register at that edge would capture. Values are compared in four states, so an unknown value on one side only is a mismatch.
 
 The memory model and the kit cells keep their names and are shared by both copies. The SRAM fault plusargs still apply, because they match instance paths and both copies keep their instance names below the wrapper. A fault is therefore armed in the same memories of both copies. The bench reaches into nothing by hierarchical names, and the generator stops if it ever does, or if a module name is used as anything but a module or package.
 
@@ -541,3 +541,74 @@ The lock-step simulation leaves these untested:
 * Differences that last less than the time between two clock edges, since outputs are compared only at the edges.
 * Unknown values that are equal on both sides, which count as a match.
 * Stimulus other than the bench's, since each run keeps its single seed.
+
+BIST status bench
+-----------------
+
+The BIST status bench (``tests/bist_status/qlb_bist_status_tb.sv``) checks the four BIST fixes of revision 1.4 (interface specification, section Revisions) on their own, because the locked bench of revision 1.1 keeps its twelve runs. It instantiates ``qlb_slice`` as ``dut``, drives ``tck`` at 20 ns off the ``clk`` grid and takes the ``clk`` period from ``+period_ns``. It checks every decision of its own traffic and that both readies fall for each run and return with done. Each run arms a stuck-at fault in one memory through the memory model's plusargs (``tests/bist_status/runs.txt``), so every result that it reads names a memory and a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Fix
+   * - ``status_after_reset``
+     - After each of six runs that name memory 22 at row 139, walks Run-Test/Idle, Select-DR and Capture-DR of BIST_STATUS with ``rst_n`` falling 56, 41, 33, 25, 16 or 7 ns before the capture edge and rising 8 cycles later. Each capture must read the whole result or all zeros, and the first must read zeros. A capture after the reset must read zeros.
+     - ``01_tap_status_copy``
+   * - ``status_after_request``
+     - After a run that names memory 16 at row 65, writes 0 to BIST_CTRL and then 1 at an Update-DR edge 6, and in a second attempt 12, ``clk`` edges after a HASH_KEY is accepted, so that the request waits for the HASH_KEY's sweep. The quickest walk to a capture of BIST_STATUS, 11 ``tck`` edges after Update-DR, must read all zeros. Polling must then find the new run's result.
+     - ``03_mbist_done_on_request``
+   * - ``status_after_sweep``
+     - After a run that names memory 4 at row 187, lookups, migrations and a HASH_KEY, the result must read whole. The same after a fresh run and an AFFINITY_CLEAR, and after a fresh run and SERVER_WRITE, KEY_LOAD and SLOT_SET.
+     - ``04_mbist_sweep_keeps_done``
+   * - ``run_bit_after_tms_reset``
+     - Leaves the run bit at 1 after a run, resets the TAP through six rising ``tck`` edges with ``tms`` high and ``trst_n`` high, pulses ``rst_n`` for nine edges and configures the slice. A write of 1 to BIST_CTRL must then start a run, and done must read 1 within 50,000 cycles.
+     - ``02_tap_reset_run_bit``
+
+``make bist-status-lp`` and ``make bist-status-1500`` run the bench on each fixed slice's sources at its period, and ``make bist-status-before`` on the revision's sources at 740.7 ps without the fixes, where every run must fail, and with each fix left out alone, where only that fix's run must fail. All three run in CI. The runs also stand in each fixed configuration's bench as an ``[[extra_bench]]``, where they count for coverage and mutants. The sign-off command's bench check runs the twelve runs of the locked bench only, and its release bars leave the extra bench out.
+
+These runs gave, at 740.7 ps (the revision's patch list) and at 666.6 ps (the grade's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - ``status_after_reset``
+     - ``status_after_request``
+     - ``status_after_sweep``
+     - ``run_bit_after_tms_reset``
+   * - every fix, 740.7 ps
+     - pass
+     - pass
+     - pass
+     - pass
+   * - no fix, 740.7 ps
+     - fail
+     - fail
+     - fail
+     - fail
+   * - each fix left out alone, 740.7 ps
+     - fails only without 01
+     - fails only without 03
+     - fails only without 04
+     - fails only without 02
+   * - every fix, 666.6 ps
+     - pass
+     - pass
+     - pass
+     - pass
+   * - no fix, 666.6 ps
+     - fail
+     - pass
+     - fail
+     - fail
+   * - each fix left out alone, 666.6 ps
+     - fails only without 01
+     - passes in every case
+     - fails only without 04
+     - fails only without 02
+
+At 666.6 ps the run of fix 03 cannot fail. Without the fix, done stays 1 for at most about 261 cycles after Update-DR, about 174 ns, while the quickest capture reads done as the synchronizer saw it 180 ns after Update-DR. HASH_KEY leads from 1 to 21 edges were tried, and none showed the fault at that period, while leads of 4 to 17 edges show it at 740.7 ps. The fault is therefore not visible through the TAP at 50 MHz in the grade. The grade's ``qlb_mbist`` and ``qlb_tap`` are the revision's, line for line, so the run at 740.7 ps covers the fix in the grade's RTL too.
+
+Without fix 01, the capture reads done as 1 with the words cleared when ``rst_n`` falls from about 2.5 to 42.5 ns before the capture edge, at both periods. From 44 to 80 ns before it, the capture reads zeros with or without the fix, which is why the first attempt checks for zeros.
