@@ -1067,8 +1067,9 @@ flat-timing-1500 power-compare-1500 handoff-1500 pictures-1500: %-1500: $(BUILD)
 # Mutant proofs on the grade's source copy
 # The proofs run from the copy's own test folder, so they read the grade's RTL. The decision
 # queue's count mutant has a copy of its own, since the grade rewrites the lines that the
-# release's mutant patch changes; the mutation is the same.
-MUTANT_PROOFS_1500 := $(patsubst m29_decision_count,m29_decision_count_1500,$(MUTANT_PROOFS))
+# release's mutant patch changes; the mutation is the same. So has the TAP's, for the TAP with
+# the BIST fixes.
+MUTANT_PROOFS_1500 := $(patsubst m27_tap_bypass,m27_tap_bypass_fixed,$(patsubst m29_decision_count,m29_decision_count_1500,$(MUTANT_PROOFS)))
 .PHONY: mutant-proofs-1500
 mutant-proofs-1500: grade-sources
 	@failed=""; for proof in $(MUTANT_PROOFS_1500); do \
