@@ -114,7 +114,7 @@ qlb_slice_lp_bist,bench_workload_start_ns,893.2
 qlb_slice_lp_bist,cell_area_um2,8355.03
 qlb_slice_lp_bist,core_area_um2,56784.7
 qlb_slice_lp_bist,die_area_um2,58862.3
-qlb_slice_lp_bist,excepted_endpoints,14736
+qlb_slice_lp_bist,excepted_endpoints,14726
 qlb_slice_lp_bist,exceptions,19
 qlb_slice_lp_bist,hold_slack_ns,0.013806
 qlb_slice_lp_bist,max_delays_ns,10.7407
