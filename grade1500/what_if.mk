@@ -52,15 +52,19 @@ what-if-1500-cases:
 
 # Grade constraints against the release's
 # Each grade file must match its release twin but for the period and the figures derived from it.
+# The crossings' comment describes the TAP with the BIST fixes, so that file's twin is the
+# low-power revision's, which carries the same fixes at the release period.
 GRADE_CONSTRAINT_CASES := tests/cases/grade_constraints
 GRADE_CONSTRAINT_WORK = $(WHAT_IF_DIR)/constraint_cases
+GRADE_CONSTRAINT_TWINS := --twin constraints/slice_1500/crossings.sdc=constraints/slice_lp/crossings.sdc
 check_grade_constraints = $(PYTHON) scripts/check_grade_constraints.py --release-period 740.7 --grade-period 666.6 $(1)
 
 .PHONY: grade-constraints grade-constraints-cases
 grade-constraints:
-	@$(call check_grade_constraints,constraints/engine constraints/engine_1500 constraints/slice constraints/slice_1500)
+	@$(call check_grade_constraints,$(GRADE_CONSTRAINT_TWINS) constraints/engine constraints/engine_1500 constraints/slice constraints/slice_1500)
 
-# A grade copy with a changed port budget, one with a file of its own and a missing folder.
+# A grade copy with a changed port budget, one with a file of its own, a missing folder, the
+# fixed crossings against the release's file, and a twin that does not exist.
 grade-constraints-cases:
 	@mkdir -p $(CHECKS_DIR)/cases
 	@rm -rf $(GRADE_CONSTRAINT_WORK) && mkdir -p $(GRADE_CONSTRAINT_WORK)
@@ -71,3 +75,6 @@ grade-constraints-cases:
 	@$(call expect_exit,$(call check_grade_constraints,constraints/engine $(GRADE_CONSTRAINT_WORK)/port_budget),1,grade_constraints_port_budget)
 	@$(call expect_exit,$(call check_grade_constraints,constraints/slice $(GRADE_CONSTRAINT_WORK)/extra_file),1,grade_constraints_extra_file)
 	@$(call expect_exit,$(call check_grade_constraints,constraints/engine $(GRADE_CONSTRAINT_WORK)/absent),2,grade_constraints_absent)
+	@$(call expect_exit,$(call check_grade_constraints,constraints/slice constraints/slice_1500),1,grade_constraints_no_twin)
+	@$(call expect_exit,$(call check_grade_constraints,--twin constraints/slice_1500/crossings.sdc=$(GRADE_CONSTRAINT_WORK)/absent.sdc \
+	  constraints/slice constraints/slice_1500),2,grade_constraints_absent_twin)

@@ -54,7 +54,7 @@ def left_at_release(line, release_period):
     return [number for number in NUMBER.findall(line) if share_of(float(number), release_period) is not None]
 
 
-def compare_folders(release_dir, grade_dir, release_period, grade_period):
+def compare_folders(release_dir, grade_dir, release_period, grade_period, twins):
     """Faults of one grade folder against its release twin."""
     for folder in (release_dir, grade_dir):
         if not folder.is_dir():
@@ -71,7 +71,9 @@ def compare_folders(release_dir, grade_dir, release_period, grade_period):
     for path in grade_files:
         if path.suffix != ".sdc" or not path.is_file():
             continue
-        twin = release_dir / path.name
+        twin = twins.get(path.resolve(), release_dir / path.name)
+        if path.resolve() in twins and not twin.is_file():
+            raise InputError(f"{twin}, named as the twin of {path}, is not a file")
         if not twin.exists():
             faults.append(f"{path}: no twin in {release_dir}")
             continue
@@ -109,14 +111,22 @@ def main():
     parser.add_argument("folders", nargs="+", type=Path, help="pairs of folders: release, then grade")
     parser.add_argument("--release-period", type=float, required=True, help="release clk period in ps")
     parser.add_argument("--grade-period", type=float, required=True, help="grade clk period in ps")
+    parser.add_argument("--twin", action="append", default=[], metavar="GRADE_FILE=TWIN",
+                        help="compare a grade file with this twin in place of its release folder's file")
     args = parser.parse_args()
     if len(args.folders) % 2:
         parser.error("folders come in pairs, release then grade")
+    twins = {}
+    for pair in args.twin:
+        grade_file, separator, twin = pair.partition("=")
+        if not separator or not grade_file or not twin:
+            parser.error(f"--twin takes GRADE_FILE=TWIN, not {pair}")
+        twins[Path(grade_file).resolve()] = Path(twin)
 
     faults = []
     try:
         for release_dir, grade_dir in zip(args.folders[::2], args.folders[1::2]):
-            faults += compare_folders(release_dir, grade_dir, args.release_period, args.grade_period)
+            faults += compare_folders(release_dir, grade_dir, args.release_period, args.grade_period, twins)
     except InputError as error:
         print(f"grade constraints: cannot run: {error}")
         return 2
