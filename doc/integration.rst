@@ -5,6 +5,53 @@ The chip carries eight copies of ``qlb_slice``, one per 200G port. Each copy is 
 
 The signed-off layout is the one that ``make layout`` builds at commit 1d86cac, with the array at the top of the core and an ECO stage after routing. Release 1.0 was signed off on it in the release run of commit c2d12f8 (``runs/release_1_0.rst``), which rebuilt it from a clean checkout into an empty build folder with the same DEF and GDS checksums at both levels, and ran the whole sign-off and the release bars of both levels on it. Figures taken from that layout name their run. "The release run" is that run. "The hand-off run" is the ``make handoff`` step of the release run, which wrote the package below, and its figures equal those of the earlier hand-off run on the same layout (``runs/handoff.rst``). The pin, band and bump tables are generated from the abstract of that layout. If the layout is rebuilt, you must run ``make handoff`` and ``make handoff-pins HANDOFF_PINS_RUN=...`` again and refresh every figure that names the hand-off run.
 
+Release 1.4: the BIST fixes
+---------------------------
+
+Release 1.4 fixes four faults of the TAP and the BIST controller in both slices that the chip takes: the low-power revision at 1.35 GHz (``qlb_slice_lp``) and the 1.50 GHz grade (``qlb_slice_1500``). The interface specification, revision 1.4, section Revisions, gives each fault with the behaviour before the fix. In short, a BIST_STATUS capture now reads the last result whole or all zeros around a reset or a run request, done falls as soon as a request reaches ``clk``, a configuration after a run keeps the result, and Test-Logic-Reset clears the run bit however it is reached. Both slices were laid out again and signed off under the release bars (``runs/release_1_4.rst``). Their packages come from ``make handoff-lp`` (``build/handoff_lp/``) and ``make handoff-1500`` (``build/handoff_1500/``), with the same file lists as before.
+
+These are the same as in release 1.3 for the revision and release 1.2 for the grade:
+
+* the pins, their layers and order, and the outline (each slice's frozen check against release 1.1's final layout), the bumps, the M9 straps under them, the inner grid and the M7 bands,
+* the function at every port, cycle for cycle, outside the four BIST cases (the lock-step simulation against release 1.1 with the same fixes), the decision table, the configuration operations, the rate and the latency,
+* the port budgets, the modes and the constraints, the clocks and resets, the TAP instructions and the BIST procedure,
+* the engines, release 1.0's in the revision and release 1.2's in the grade.
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision, release 1.3
+     - Revision, release 1.4
+     - Grade, release 1.2
+     - Grade, release 1.4
+   * - IDCODE
+     - 32'h3001_0001
+     - 32'h4001_0001
+     - 32'h2001_0001
+     - 32'h5001_0001
+   * - scan chains
+     - ``doc/scan/qlb_slice_lp_chains.txt``
+     - ``doc/scan/qlb_slice_lp_1_4_chains.txt``, 403 or 404 flops a chain, 31 lockup latches
+     - ``doc/scan/qlb_slice_1500_chains.txt``
+     - ``doc/scan/qlb_slice_1500_1_4_chains.txt``, 407 or 408 flops a chain, 31 lockup latches
+   * - sign-off's power on the workload
+     - 98.49 mW
+     - 98.87 mW
+     - 197.9 mW
+     - 199.0 mW
+   * - the greater power, and the drop at it
+     - the BIST run, 1.75% VDD and 1.73% VSS at 175.7 mW
+     - the BIST run, 1.61% VDD and 1.72% VSS at 175.8 mW
+     - the workload, 1.75% VDD and 1.70% VSS at 197.9 mW
+     - the workload, 1.76% VDD, 1.69% VSS at 199.0 mW
+
+Pick the scan chain definition and the patterns by the IDCODE's version. Each slice's timing views are its own, written from its new layout one corner a session, so time the chip with release 1.4's views. The TAP's new copy of the status words adds 216 ``tck`` flops, which are on no chain, and changes nothing at the pins.
+
+A tester that reads BIST_STATUS needs no change of procedure. With an earlier slice (IDCODE version 4'h0 to 4'h3), keep to these rules, which avoid the four faults: read the result before you configure the slice with HASH_KEY or AFFINITY_CLEAR, request a run only while the slice is idle and not applying a configuration, take no capture of BIST_STATUS within 100 ns after ``rst_n`` falls, and write 0 to BIST_CTRL before the first 1 after power-up, or reset the TAP with ``trst_n``.
+
 Release 1.3: the low-power revision
 -----------------------------------
 

@@ -295,6 +295,8 @@ Sign-off still counts a proved mutant as a survivor, since its own proof gives u
 
 The revision 1.1 row is from ``make bench-eco1``, which runs the same checks on the patched copy with its own design description. Its draw left the same six survivors as release 1.0, and ``make mutant-proofs-eco1`` closes all eight proofs and fails all their twins on the patched copy. The decision-queue proof needed one change for Change 1: its miter now drives the three new inputs of the decision unit from shared free inputs, because left open they were free in each copy and the copies differed. Coverage of the patched RTL is 99.35% of lines (1,372 of 1,381) and 99.66% of branches (882 of 885), with the same places left uncovered as in release 1.0.
 
+With the BIST fixes of revision 1.4, ``make bench-lp`` on the revision's copy gave 28 of 30 and 16 of 20, with the survivors 28 (the TAP's BYPASS load), 30 (the decision queue's count), 90, 99, 101 and 102, the same changes as release 1.1's six under new numbers. The fixed TAP's copy of the status words has no reset, so the TAP's proof has a copy for it, ``m27_tap_bypass_fixed``, with the same mutation and a miter that holds done low for the first three ``tck`` edges, as ``rst_n`` does at power-up, so that both copies of the TAP load the same words. ``make mutant-proofs-lp`` and ``make mutant-proofs-1500`` run it in place of ``m27_tap_bypass``.
+
 The draw of revision 1.1 placed no mutant in the new reason logic. That logic was instead mutated by hand in scratch copies, and each copy had to fail ``host_reasons`` made alone: the no-slot test of the decision unit stuck at false, the entry's valid bit to the decision unit stuck at 1, the prefix match to the decision unit stuck at 1, and the two reason bits swapped.
 
 The slice's mutants are listed below.
@@ -568,7 +570,9 @@ The BIST status bench (``tests/bist_status/qlb_bist_status_tb.sv``) checks the f
 
 ``make bist-status-lp`` and ``make bist-status-1500`` run the bench on each fixed slice's sources at its period, and ``make bist-status-before`` on the revision's sources at 740.7 ps without the fixes, where every run must fail, and with each fix left out alone, where only that fix's run must fail. All three run in CI. The runs also stand in each fixed configuration's bench as an ``[[extra_bench]]``, where they count for coverage and mutants. The sign-off command's bench check runs the twelve runs of the locked bench only, and its release bars leave the extra bench out.
 
-These runs gave, at 740.7 ps (the revision's patch list) and at 666.6 ps (the grade's):
+With the extra bench, ``make bench-lp`` on the revision's copy gave 99.71% of lines and 99.78% of branches, against 99.35% and 99.66% by the locked bench alone, and 28 of 30 and 16 of 20 mutants. ``make bench-1500`` gave 99.65% and 99.67%, against 99.30% and 99.55%, and 29 of 30 and 16 of 20. The extra bench caught no mutant that the locked bench missed.
+
+The four runs gave, at 740.7 ps (the revision's patch list) and at 666.6 ps (the grade's):
 
 .. list-table::
    :header-rows: 1

@@ -1,22 +1,63 @@
 # Fjordic-QLB slice
 
-Fjordic-QLB is the QUIC connection-ID dispatcher slice of a transport-offload load-balancer ASIC, one slice per 200G port. It takes a parsed IPv6 header descriptor, decrypts the 16-byte connection ID with one of two live AES-128 key generations, checks the recovered server ID against that generation's 1,024-entry server table, falls back to a 4-way, 4,096-entry affinity cache indexed by a Toeplitz hash of the 4-tuple, and returns a 40-bit decision. The host rewrites affinity entries over a migration port. The slice is built in ASAP7 at SS, 0.63 V and 100 C in two speed grades, 1.35 GHz (release 1.1) and 1.50 GHz (the grade of release 1.2, in the same outline and pins), with six hardened AES decryption engines (`qlb_engine`), 24 `fakeram_256x64` memories, full scan and a march-based memory BIST run through an IEEE 1149.1 TAP.
+Fjordic-QLB is the QUIC connection-ID dispatcher slice of a transport-offload load-balancer ASIC, one slice per 200G port. It takes a parsed IPv6 header descriptor, decrypts the 16-byte connection ID with one of two live AES-128 key generations, checks the recovered server ID against that generation's 1,024-entry server table, falls back to a 4-way, 4,096-entry affinity cache indexed by a Toeplitz hash of the 4-tuple, and returns a 40-bit decision. The host rewrites affinity entries over a migration port. The slice is built in ASAP7 at SS, 0.63 V and 100 C in two speed grades with one outline and one set of pins: 1.35 GHz, as the low-power revision that clocks each memory through a gate of its own (level `qlb_slice_lp`), and 1.50 GHz (level `qlb_slice_1500`). Each has six hardened AES decryption engines (`qlb_engine`), 24 `fakeram_256x64` memories, full scan and a march-based memory BIST run through an IEEE 1149.1 TAP. Release 1.4 is the current release of both.
 
-<img src="doc/images/qlb_slice.png" width="360" alt="Routed qlb_slice: memory array in the north, six engines in two rows in the south centre, M7 bands reserved for the chip's port buses">
+<img src="doc/images/qlb_slice_lp.png" width="360" alt="Routed qlb_slice_lp of release 1.4: memory array in the north, six engines in two rows in the south centre, M7 bands reserved for the chip's port buses">
 
-The picture of the 1.50 GHz grade's routed slice is `doc/images/qlb_slice_1500.png` (`make pictures-1500`, drawn from the release 1.2 run's layout), with the same outline, pins and array, and engine rows 2.16 um further apart. The picture shows the routed slice of release 1.1 (the ECO's layout, `make pictures-eco1`): the 24 memories in three rows of back-to-back pairs, the six engines below them, the descriptor pins on the west edge, and the ten reserved M7 bands (the supply grid is hidden).
+The picture shows the routed 1.35 GHz slice of release 1.4 (`make pictures-lp`, drawn from the release 1.4 layout): the 24 memories in three rows of back-to-back pairs, the six engines below them, the descriptor pins on the west edge, and the ten reserved M7 bands (the supply grid is hidden). `doc/images/qlb_slice_1500.png` shows the 1.50 GHz grade's release 1.4 layout (`make pictures-1500`), and `doc/images/qlb_slice.png` release 1.1's slice (`make pictures-eco1`).
 
 ## Status
+
+Release 1.4 fixes four faults of the TAP and the BIST controller in both slices that the chip takes: the low-power revision at 1.35 GHz (IDCODE 32'h4001_0001) and the 1.50 GHz grade (IDCODE 32'h5001_0001), interface specification revision 1.4. The faults, their cases and their fixes are in `doc/design_review.rst` (section BIST fixes), and the runs in `runs/release_1_4.rst`. The fixes are patches in `bist_fixes/` that `make lowpower-sources` and `make grade-sources` apply after each slice's own patches (`doc/plan.rst`, section BIST fixes). Both slices were laid out again and signed off under the release bars in one clone whose build folder started empty: the layouts at commit bf11380 (`make release-1.4-layouts THREADS=4`, 2026-12-25 10:11 to 10:22 UTC), record rows renewed there, and the sign-off at commit 40f7626 (`make release-1.4-signoff THREADS=4 SIGNOFF_JOBS=10` from 11:09 UTC). That target stopped after the revision's workload configuration, because the BIST configuration's run failed its record check alone, on a row that its renewal had left out. The grade then ran by hand with `make signoff-1500 SIGNOFF_BARS=--release` from 12:11 UTC, and the BIST configuration's release bars ran again at commit 92d97cc, after that row was renewed, until 13:15 UTC. The commits after 40f7626 change no layout input, and of the sign-off's inputs only the BIST configuration's exception rows of `runs/signoff.csv` (commit 92d97cc). The figures below come from those runs.
+
+**Signed off (release 1.4):** `qlb_engine` SIGNOFF PASS (28 checks), `qlb_slice_lp` SIGNOFF PASS (31 checks), `qlb_slice_lp_bist` SIGNOFF PASS (31 checks, in its second run), `qlb_engine_1500` SIGNOFF PASS (27 checks) and `qlb_slice_1500` SIGNOFF PASS (31 checks), each a run of the sign-off command's release bars (`--release`, nothing open, the lock and the record check among them) in the modes func, shift, capture, mbist and tap at SS, TT and FF. Every own check passed on both slices: floorplan, SLVT, hold buffers, chains and shift simulation, four-state reset simulation, BIST select paths, flow slack, flat timing, power comparison, the revision's memory gates' enables and power breakdown, and the supply-pin comparison with release 1.1's abstract. The hand-off packages (`make handoff-lp`, `make handoff-1500`) have 52 files each, and their manifests read "tree clean". `signoff/pending` is empty. Excerpts: `runs/excerpts/*_1_4_*.txt`.
+
+**Earlier releases carry the four faults.** Releases 1.0 to 1.3 stand as released, and every one of them shares the TAP and the BIST controller that had them:
+
+1. A BIST_STATUS capture within about two `tck` cycles after `rst_n`, or after a run request, can read done as 1 with every fail bit and address cleared, which a tester takes for a pass.
+2. A run requested while a HASH_KEY or AFFINITY_CLEAR sweeps keeps the previous done until the sweep ends, so a poll can read the previous run's result as the new one's.
+3. A HASH_KEY or AFFINITY_CLEAR after a run clears done and the result.
+4. After a power-up through `tms`, with `trst_n` high, a run bit that powered up as 1 makes the documented write of 1 start no run.
+
+Release 1.1's 1.35 GHz slice (`qlb_slice_eco1`, IDCODE 32'h1001_0001) is not fixed. The low-power revision, which has its function, clock, outline and pins, takes its place in the chip. A tester tells an earlier slice by its IDCODE version (4'h0 to 4'h3), and `doc/integration.rst`, section Release 1.4, gives the rules that avoid the faults on one.
+
+| Target | Limit | Revision 1.4 (`qlb_slice_lp`) | Revision 1.3 (release 1.3 run) | Grade 1.4 (`qlb_slice_1500`) | Grade 1.2 (release 1.2 run) |
+|---|---|---|---|---|---|
+| `clk` setup slack at SS, all modes | at least 0 | +32.2 ps | +33.9 ps | +25.3 ps | +18.6 ps |
+| hold slack at FF | at least 0 | +13.8 ps | +13.4 ps | +14.5 ps | +14.1 ps |
+| flat timing, setup at SS and hold at FF | within 10 ps of each level | +26.0 ps / +14.4 ps (gaps 0.0 and 0.0 ps) | +26.0 ps / +12.0 ps | +19.5 ps / +14.7 ps (gaps 1.1 and 0.0 ps) | +15.5 ps / +14.3 ps |
+| sign-off's power on the workload | at most 110 mW (revision) | 98.87 mW | 98.49 mW | 199.0 mW | 197.9 mW |
+| sign-off's power on the BIST run (`qlb_slice_lp_bist`) | under the drop limit | 175.8 mW | 175.7 mW | - | - |
+| static drop, slice | 2.0% | 0.98% VDD, 1.00% VSS on the workload; 1.61% VDD, 1.72% VSS on the BIST run | 0.98%; 1.75% and 1.73% | 1.76% VDD, 1.69% VSS at 199.0 mW | 1.75% VDD, 1.70% VSS |
+| memory gates' enables at SS | at least 0 in every mode | +88.1 ps in func, capture and mbist | +91.3, +76.5, +90.9 ps | - | - |
+| power at TT, workload and BIST run (power comparison) | - | 59.3 mW and 115.3 mW | 58.8 mW and 115.2 mW | 158.7 mW and 128.7 mW | 157.6 mW and 127.6 mW |
+| SLVT share of all cells | at most 25% | 7.9% | 6.9% | 7.6% | 7.7% |
+| hold buffers, slice / engine | under 7% of cell area | 3.38% / 1.42% | 3.37% / 1.42% | 2.92% / 1.56% | 2.99% / 1.56% |
+| cells in all levels | about 80,000 | 87,564 after synthesis, 103,998 after layout | 86,545 and 102,268 | 87,576 after synthesis, 104,849 after layout | 86,547 and 103,017 |
+| scan chains | 24 within 2 flops | 403 to 404 flops, 31 lockup latches, shift simulated through every chain | 403 to 404 flops, 29 latches | 407 to 408 flops, 31 lockup latches, shift simulated through every chain | 407 to 408 flops |
+| outline, pins, pin order, supply pins | release 1.1's | frozen check passed; supply pins identical to release 1.1's abstract, 74 shapes | the same | frozen check passed; supply pins identical to release 1.1's abstract, 74 shapes | the same |
+| BIST status bench, one run a fix | every run passes, and fails without its fix | 4 of 4; each fails without its own fix (`make bist-status-before`) | - | 4 of 4; the request run cannot fail at 666.6 ps (below) | - |
+| cycle for cycle with release 1.1 and the same fixes | every output, every cycle | lock-step, 12 of 12 bench runs (CI) | 12 of 12 | lock-step, 12 of 12 (CI) | 12 of 12 |
+| bench, coverage, mutants | 90%, 85% and 70% of mutants | 16 of 16, 99.35% / 99.66%, 28 of 30, 16 of 20 | the same | 16 of 16, 99.30% / 99.55%, 29 of 30, 16 of 20 | 16 of 16, 99.30% / 99.55%, 29 of 30, 16 of 20 |
+| hand-off package | every view | 52 files | 52 files | 52 files | 52 files |
+
+Open, with the reason:
+
+- The request run of the BIST status bench cannot fail on the grade at 666.6 ps. Without the fix, done stays 1 for at most about 174 ns after the request, and the quickest capture through the TAP at 50 MHz reads done as it was 180 ns after it, so the fault is not visible there. The run fails without the fix at 740.7 ps, and the grade's TAP and BIST controller are the revision's line for line (`doc/verification.rst`, section BIST status bench).
+- The sign-off command's bench check runs the locked bench's twelve runs only, and its release bars leave the extra bench out of coverage and mutants. The BIST status bench therefore counts only in `make bench-lp` and `make bench-1500` and in its own CI steps.
+- `qlb_slice_lp_bist`'s first run of the release bars failed the record check alone, on `excepted_endpoints` (14,726 against the recorded 14,736), because its record renewal had left out the exceptions check. The row was renewed by a run of that check and the release bars ran again (`runs/release_1_4.rst`).
+- Global routing of both slices ended with 3 gcell edges over the adjusted capacity by 3 tracks, all with free tracks. Detailed routing left no violation.
+- DRC ran on 125 of each slice's 625 windows, those that its sign-off run drew, with no violation. The other 500 windows of each layout are unchecked.
+- The memory figures are estimates, because the memory's model is typical only and charges every clock edge.
+- No chip floorplan has yet placed either slice's abstract.
+
+### Release 1.3: the low-power revision as released
 
 Release 1.3 adds the low-power revision of the 1.35 GHz slice to releases 1.0, 1.1 and 1.2, which stand as released. It was built and signed off in the release 1.3 run (`runs/release_1_3.rst`): a clean clone of commit 66d3237 and an empty build folder, one uninterrupted `make release-1.3 THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, 2026-12-24 22:43:50 to 2026-12-25 02:53:48 UTC. It rebuilt releases 1.0, 1.1 and 1.2 with their release runs' layout checksums, signed off the engine, both configurations of the revision with the own checks, flat timing, power comparison and hand-off, and ran the release bars of all three. The revision's figures below come from that run, and release 1.1's from the release 1.2 run.
 
 **Signed off and released (release 1.3 run):** `qlb_engine` SIGNOFF PASS (28 checks), `qlb_slice_lp` SIGNOFF PASS (30 checks, in the modes func, shift, capture, mbist and tap at SS, TT and FF, with the frozen check against release 1.1's final layout) and `qlb_slice_lp_bist` SIGNOFF PASS (30 checks, the same layout with power and drop from the BIST run in the mbist mode). All three then passed the sign-off command's release bars (`make release-1.3`, nothing open, the lock and the record check among them): 28, 31 and 31 checks. Release 1.3 is tagged `v1.3` on commit 66d3237, the commit of the run. Excerpts: `runs/excerpts/*_1_3_*.txt`. `signoff/pending` is empty.
 
-Release 1.2 holds two grades: the 1.35 GHz grade, release 1.1's layout unchanged, and the 1.50 GHz grade (levels `qlb_engine_1500` and `qlb_slice_1500`, interface specification revision 1.2) in the same outline and pins. Both were built and signed off from a clean checkout in the release 1.2 run (`runs/release_1_2.rst`): a clean clone of commit c93e016 and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, which stopped at the grade's engine sign-off on a missing dependency (fixed in commit 2b014ec, with no layout or sign-off input changed), then in the same clone at 2b014ec the grade's part of `make signoff` and `make release SIGNOFF_JOBS=12`. Its figures below come from that run: 1.35 GHz: `qlb_engine` SIGNOFF PASS (28 checks) and `qlb_slice_eco1` SIGNOFF PASS (30 checks); 1.50 GHz: `qlb_engine_1500` SIGNOFF PASS (26 checks) and `qlb_slice_1500` SIGNOFF PASS (30 checks). All four then passed the release bars (28, 31, 27 and 31 checks). Release 1.2 is tagged `v1.2` on commit 2b014ec.
-
-### The low-power revision, release 1.3
-
-The low-power revision (level `qlb_slice_lp`, interface specification revision 1.3, IDCODE 32'h3001_0001) is release 1.1's function at 740.7 ps, cycle for cycle, in release 1.1's outline and pins, with each of the 24 memories clocked through a clock gate of its own on the enable that drives its `ce_in`. The engine is release 1.0's. It is built from release 1.1's sources with the patches in `lowpower/`, on the release flow with the settings of `flow/revision_lp.tcl` and the constraints of `constraints/slice_lp` (`doc/plan.rst`, section Low power 1350; `runs/lowpower.rst` for its layout runs). The release run's layout is byte-identical to layout run 3 of the working tree, and its checksums are in `lowpower/release_1_3.sha256`. `doc/integration.rst`, section Release 1.3, says what changes for the chip.
+The low-power revision (level `qlb_slice_lp`, interface specification revision 1.3, IDCODE 32'h3001_0001) is release 1.1's function at 740.7 ps, cycle for cycle, in release 1.1's outline and pins, with each of the 24 memories clocked through a clock gate of its own on the enable that drives its `ce_in`. The engine is release 1.0's. It is built from release 1.1's sources with the patches in `lowpower/`, on the release flow with the settings of `flow/revision_lp.tcl` and the constraints of `constraints/slice_lp` (`doc/plan.rst`, section Low power 1350; `runs/lowpower.rst` for its layout runs). The release run's layout is byte-identical to layout run 3 of the working tree, and its checksums are in `lowpower/release_1_3.sha256`, which `make release-1.3-layout` checked until commit 417737f. Since the BIST fixes the sources build release 1.4's layout, and release 1.3's layout rebuilds from commit 66d3237. `doc/integration.rst`, section Release 1.3, says what changes for the chip.
 
 | Target | Limit | Release 1.1 (release 1.2 run) | Revision (release 1.3 run) |
 |---|---|---|---|
@@ -45,7 +86,9 @@ Open, with the reason:
 - No further cut was kept: gating the top's registers that rarely load was estimated at 7.4 mW (`runs/power_breakdown_1_1.rst`), and with 98.49 mW against the 110 mW goal it was not laid out (`doc/plan.rst`, section Low power 1350).
 - No chip floorplan has yet placed the revision's abstract.
 
-### The 1.50 GHz grade
+### Release 1.2: the 1.50 GHz grade as released
+
+Release 1.2 holds two grades: the 1.35 GHz grade, release 1.1's layout unchanged, and the 1.50 GHz grade (levels `qlb_engine_1500` and `qlb_slice_1500`, interface specification revision 1.2) in the same outline and pins. Both were built and signed off from a clean checkout in the release 1.2 run (`runs/release_1_2.rst`): a clean clone of commit c93e016 and an empty build folder, `make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`, which stopped at the grade's engine sign-off on a missing dependency (fixed in commit 2b014ec, with no layout or sign-off input changed), then in the same clone at 2b014ec the grade's part of `make signoff` and `make release SIGNOFF_JOBS=12`. Its figures below come from that run: 1.35 GHz: `qlb_engine` SIGNOFF PASS (28 checks) and `qlb_slice_eco1` SIGNOFF PASS (30 checks); 1.50 GHz: `qlb_engine_1500` SIGNOFF PASS (26 checks) and `qlb_slice_1500` SIGNOFF PASS (30 checks). All four then passed the release bars (28, 31, 27 and 31 checks). Release 1.2 is tagged `v1.2` on commit 2b014ec.
 
 The grade is release 1.1's function at 666.6 ps, cycle for cycle, with the IDCODE 32'h2001_0001. It is built from release 1.1's sources with the patches in `grade1500/` (the IDCODE, the bench's expected IDCODE, the design descriptions at 0.6666 ns, and nine RTL timing patches that add no cycle), on the release flow with the settings of `flow/grade_1500.tcl` and the constraints of `constraints/*_1500` (`doc/plan.rst`, section Grade 1500; `runs/grade1500.rst`). The clean build of the release run gave a different slice layout from the working tree's earlier build of the grade, with the same synthesis; the release run's layout is the grade's, and the cause of the difference was not traced (`runs/release_1_2.rst`, section Layout).
 
@@ -140,11 +183,11 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci`, which runs in groups side by side the stamp cases, the benches, coverage and mutants of the release, the patched copy, the 1.50 GHz grade and the low-power revision, their lock-step simulations and mutant proofs, synthesis and layout of every level with the checksums of releases 1.0, 1.1 and 1.2, flow slack, early sign-off, floorplan check, cells, equivalence of every layout's netlist, the own checks and their failure cases, and, at a lower priority, the sign-off prerequisites of every configuration with a short list of checks, each in a copy of the tree with an empty build folder. CI's run of commit ee7afaf, on a clean checkout with an empty HOME, passed in 5,402 s (90 minutes). A clean clone of e27dc6e here had passed every one of its steps that had ended by 3,995 s, the revision's layout and equivalence among them, with the revision's group running beside release 1.1's layout. Since then the revision's group also runs `liberty-compare-cases` and `release-1.3-layout`, which adds a few seconds. Earlier: 2,705 s for the 27 steps of commit d1ce33c |
+| `.ci/run` | the test command: a clean build and `make ci`, which runs in groups side by side the stamp cases, the benches, coverage and mutants of the release, the patched copy, the 1.50 GHz grade and the low-power revision, the BIST status bench on both fixed slices and on the sources without each fix, their lock-step simulations and mutant proofs, synthesis and layout of every level with the checksums of releases 1.0, 1.1 and 1.4, flow slack, early sign-off, floorplan check, cells, equivalence of every layout's netlist, the own checks and their failure cases, and, at a lower priority, the sign-off prerequisites of every configuration with a short list of checks, each in a copy of the tree with an empty build folder. CI's run of the landing of release 1.3 (commit f1abcc5), on a clean checkout with an empty HOME, passed in 4,676 s (78 minutes); the CI time of release 1.4's commits is not yet measured. Earlier: 5,402 s for commit ee7afaf |
 | `make synth layout` | synthesis and every layout stage of both levels of release 1.0, each rerun only when its inputs' content changes |
 | `make eco1` | checks the 1.0 layout against the release run's checksums (`eco/release_1_0.sha256`), synthesizes the patched RTL, computes the patch and runs the ECO stage and its finish into `build/eco1/` |
 | `make bench-eco1`, `make mutant-proofs-eco1` | the bench, coverage and mutants, and the mutant proofs, on the patched copy of the sources (`make eco1-sources` writes it from `eco/*.patch`) |
-| `make signoff` | rebuilds both 1.0 levels, runs the ECO, and runs the whole sign-off of the engine and then of the ECO's slice, the own checks, flow slack, flat timing, the power comparison and the hand-off package of the ECO; `THREADS` sets the layout's threads (4 repeats the signed-off layout), `SIGNOFF_JOBS` the sign-off runs' cores, `SIGNOFF_RECORD=--record` renews the ECO's rows of `runs/signoff.csv` |
+| `make signoff` | rebuilds both 1.0 levels, runs the ECO, and runs the whole sign-off of the engine and then of the ECO's slice, the own checks, flow slack, flat timing, the power comparison and the hand-off package of the ECO; `THREADS` sets the layout's threads (4 repeats the signed-off layout), `SIGNOFF_JOBS` the sign-off runs' cores, `SIGNOFF_RECORD=--record` renews the configuration's rows of `runs/signoff.csv` (with `ONLY`, those of the checks named) |
 | `make release` | after `make signoff` on the same build, the sign-off command's release bars on the engine and then the ECO's slice |
 | `make signoff-1.0`, `make release-1.0` | the same for release 1.0, with `signoff/qlb_slice.toml` |
 | `make model` | the two Murphi models of the affinity ordering (needs Debian's `rumur`; outside CI) |
@@ -154,20 +197,22 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | `make flat-timing-eco1`, `make own-checks-eco1` | flat timing and the own checks on the ECO's database (without `-eco1`, on release 1.0) |
 | `make mutant-proofs` | the proofs that the eight surviving mutants change no port where the slice uses them, each with a twin that must fail |
 | `make select-paths` | times each BIST select register's own paths to its memory in the tap mode, at SS and FF |
-| `make grade-sources` | writes the grade's source copy in `build/grade1500/src` from release 1.1's sources, `eco/*.patch` and `grade1500/*.patch` |
+| `make grade-sources` | writes the grade's source copy in `build/grade1500/src` from release 1.1's sources, `eco/*.patch`, `grade1500/*.patch`, the BIST fixes `bist_fixes/0*.patch` and the grade's IDCODE in `bist_fixes/grade1500/` |
 | `make bench-1500`, `make lockstep-1500` | the grade's bench, coverage and mutants at 0.6666 ns, and the lock-step simulation against release 1.1 (`make lockstep-1500-case` plants a one-cycle delay that must fail) |
 | `make layout-1500`, `make equivalence-1500` | synthesis and layout of both grade levels into `build/engine_1500` and `build/slice_1500`, and equivalence of their netlists with the grade's RTL |
 | `make signoff-1500`, `make release-1500` | the grade's sign-off of both levels with its own checks, flat timing, power, hand-off and the supply-pin comparison, and its release bars; `make signoff` and `make release` include them |
 | `make own-checks-1500`, `make flat-timing-1500`, `make power-compare-1500`, `make handoff-1500`, `make pictures-1500` | the own checks, flat timing, power comparison, hand-off package (`build/handoff_1500/`) and pictures of the grade |
 | `make what-if-1500`, `make grade-constraints` | release 1.1's layout timed at the grade's period, by class, and the check that the grade's constraints differ from the release's only where the period enters |
-| `make lowpower-sources`, `make bench-lp`, `make lockstep-lp` | the revision's source copy in `build/lowpower/src` (release 1.1's sources, `eco/*.patch` and `lowpower/*.patch`), its bench, coverage and mutants, and the lock-step simulation against release 1.1 (`make lockstep-lp-case` plants a one-cycle delay that must fail) |
+| `make lowpower-sources`, `make bench-lp`, `make lockstep-lp` | the revision's source copy in `build/lowpower/src` (release 1.1's sources, `eco/*.patch`, `lowpower/*.patch`, the BIST fixes `bist_fixes/0*.patch` and the revision's IDCODE in `bist_fixes/lowpower/`), its bench, coverage and mutants, and the lock-step simulation against release 1.1 (`make lockstep-lp-case` plants a one-cycle delay that must fail) |
 | `make layout-lp`, `make equivalence-lp`, `make mutant-proofs-lp` | synthesis and layout of the revision's slice into `build/slice_lp` on release 1.0's engine, equivalence of its netlist with the revision's RTL, and the surviving-mutant proofs on its copy |
 | `make signoff-lp`, `make release-lp` | the revision's sign-off in both configurations (`qlb_slice_lp` on the workload, `qlb_slice_lp_bist` on the BIST run), with its own checks, flat timing, the memory gates' enable timing, the power comparison and breakdown before and after, the hand-off package (`build/handoff_lp/`) and the supply-pin comparison, and its release bars |
-| `make release-1.3` | the release 1.3 run: releases 1.0 and 1.1 rebuilt against their checksums and then the revision's layout, beside the 1.50 GHz grade's layouts against theirs; the engine signed off; then `make signoff-lp`, in which the BIST configuration's sign-off runs beside the own checks, power comparison and hand-off, each logged in `build/slice_lp/logs/`; then the release bars of the engine and both configurations |
-| `make release-1.3-layout` | the revision's layout checked against the release 1.3 run's checksums (`lowpower/release_1_3.sha256`) |
+| `make release-1.4-layouts` | the layouts of release 1.4: releases 1.0 and 1.1 rebuilt against their checksums and then the revision's layout, beside the 1.50 GHz grade's layouts, with equivalence and cells of both |
+| `make release-1.4-signoff` | the release 1.4 sign-off: the engine, then `make signoff-lp` and `make signoff-1500`, every whole run under the release bars (`SIGNOFF_BARS=--release`), with the own checks, flat timing, power, hand-off and supply pins of both slices |
+| `make release-1.4-layout-lp`, `make release-1.4-layout-1500` | each fixed slice's layout checked against the release 1.4 build's checksums (`bist_fixes/*/release_1_4.sha256`) |
+| `make bist-status-lp`, `make bist-status-1500`, `make bist-status-before` | the BIST status bench, one run for each BIST fix, on each fixed slice's sources, and on the released sources and on sources with each fix left out, where the fault's own run must fail |
 | `make liberty-compare-lp` | the revision's Liberty views against release 1.1's, table by table and port by port, at SS, TT and FF (after `make handoff-lp supply-pins-lp`; `make liberty-compare-cases` shows it failing on bad views) |
 | `make power-breakdown-eco1`, `make power-breakdown-lp` | power by kind and by unit on the power comparison's activity (`make power-before-lp` runs release 1.1's comparison and breakdown in a folder of its own) |
-| `make release-1.2-layout`, `make stamp-cases` | the grade's layouts checked against the release 1.2 run's checksums, and the planted changes that each layout stamp must follow |
+| `make stamp-cases` | the planted changes that each layout stamp must follow |
 | `make signoff-CONFIGURATION [ONLY=CHECKS]`, `make prerequisites-CONFIGURATION` | one configuration's sign-off after everything it reads has been built, or its short list of checks in a copy of the tree with an empty build folder |
 | `tb/run_bench.sh` | every run of the top-level testbench in Verilator |
 
@@ -196,3 +241,5 @@ Put `build/` where you like (it may be a link to a cache folder); nothing in it 
 | `runs/release_1_2_checksums.rst` | the grade's layouts rebuilt from clean against the release 1.2 run |
 | `runs/power_breakdown_1_1.rst` | where release 1.1's power goes, by kind and by unit, and the estimate of each cut |
 | `runs/lowpower.rst` | the low-power revision's layouts and sign-off runs in the working tree |
+| `runs/release_1_3.rst` | the release 1.3 run: commands, verdicts, figures and step times |
+| `runs/release_1_4.rst` | the layouts and release bars of release 1.4's two fixed slices, with the record renewals and figures |
