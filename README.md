@@ -10,7 +10,7 @@ The picture shows the routed 1.35 GHz slice of release 1.4 (`make pictures-lp`, 
 
 Release 1.4 fixes four faults of the TAP and the BIST controller in both slices that the chip takes: the low-power revision at 1.35 GHz (IDCODE 32'h4001_0001) and the 1.50 GHz grade (IDCODE 32'h5001_0001), interface specification revision 1.4. The faults, their cases and their fixes are in `doc/design_review.rst` (section BIST fixes), and the runs in `runs/release_1_4.rst`. The fixes are patches in `bist_fixes/` that `make lowpower-sources` and `make grade-sources` apply after each slice's own patches (`doc/plan.rst`, section BIST fixes). Both slices were laid out again and signed off under the release bars in one clone whose build folder started empty: the layouts at commit bf11380 (`make release-1.4-layouts THREADS=4`, 2026-12-25 10:11 to 10:22 UTC), record rows renewed there, and the sign-off at commit 40f7626 (`make release-1.4-signoff THREADS=4 SIGNOFF_JOBS=10` from 11:09 UTC). That target stopped after the revision's workload configuration, because the BIST configuration's run failed its record check alone, on a row that its renewal had left out. The grade then ran by hand with `make signoff-1500 SIGNOFF_BARS=--release` from 12:11 UTC, and the BIST configuration's release bars ran again at commit 92d97cc, after that row was renewed, until 13:15 UTC. The commits after 40f7626 change no layout input, and of the sign-off's inputs only the BIST configuration's exception rows of `runs/signoff.csv` (commit 92d97cc). The figures below come from those runs.
 
-**Signed off (release 1.4):** `qlb_engine` SIGNOFF PASS (28 checks), `qlb_slice_lp` SIGNOFF PASS (31 checks), `qlb_slice_lp_bist` SIGNOFF PASS (31 checks, in its second run), `qlb_engine_1500` SIGNOFF PASS (27 checks) and `qlb_slice_1500` SIGNOFF PASS (31 checks), each a run of the sign-off command's release bars (`--release`, nothing open, the lock and the record check among them) in the modes func, shift, capture, mbist and tap at SS, TT and FF. Every own check passed on both slices: floorplan, SLVT, hold buffers, chains and shift simulation, four-state reset simulation, BIST select paths, flow slack, flat timing, power comparison, the revision's memory gates' enables and power breakdown, and the supply-pin comparison with release 1.1's abstract. The hand-off packages (`make handoff-lp`, `make handoff-1500`) have 52 files each, and their manifests read "tree clean". `signoff/pending` is empty. Excerpts: `runs/excerpts/*_1_4_*.txt`.
+**Signed off (release 1.4):** `qlb_engine` SIGNOFF PASS (28 checks), `qlb_slice_lp` SIGNOFF PASS (31 checks), `qlb_slice_lp_bist` SIGNOFF PASS (31 checks, in its second run), `qlb_engine_1500` SIGNOFF PASS (27 checks) and `qlb_slice_1500` SIGNOFF PASS (31 checks), each a run of the sign-off command's release bars (`--release`, nothing open, the lock and the record check among them) in the modes func, shift, capture, mbist and tap at SS, TT and FF. Every own check passed on both slices: floorplan, SLVT, hold buffers, chains and shift simulation, four-state reset simulation, BIST select paths, flow slack, flat timing, power comparison, the revision's memory gates' enables and power breakdown, and the supply-pin comparison with release 1.1's abstract. The hand-off packages (`make handoff-lp`, `make handoff-1500`) have 52 files each, and their manifests read "tree clean". `signoff/pending` is empty. Excerpts: `runs/excerpts/*_1_4_*.txt`. Release 1.4 is tagged `v1.4` on commit 92d97cc, the last commit that changed a layout or sign-off input; the later commits add the records and the grade-constraints check's twin for the fixed crossings file.
 
 **Earlier releases carry the four faults.** Releases 1.0 to 1.3 stand as released, and every one of them shares the TAP and the BIST controller that had them:
 
