@@ -369,3 +369,4 @@ Release 1.4
 -----------
 
 * ``release_1_4.rst``: the BIST fixes in both slices. ``make release-1.4-layouts`` at commit bf11380 rebuilt releases 1.0 and 1.1 with their checksums and laid out the revision (setup +32.1 ps, hold +14.4 ps in the flow) and the grade (+24.2 ps, +14.7 ps), both with 0 detailed-routing violations and 3 gcell edges over by 3 tracks after global routing. The record rows of ``qlb_slice_lp``, ``qlb_slice_lp_bist`` and ``qlb_slice_1500`` were renewed by ``--only ... --record`` runs, since synthesized cells, cell area and wire length moved by more than 2%. The release bars at commit 40f7626: ``qlb_engine`` SIGNOFF PASS (28 checks), ``qlb_slice_lp`` SIGNOFF PASS (31 checks, 98.87 mW, setup +32.2 ps, hold +13.8 ps, drop 1.00%), ``qlb_slice_lp_bist`` SIGNOFF FAIL on the record check alone (``excepted_endpoints``, left out of its renewal) and then SIGNOFF PASS (31 checks, 175.8 mW, drop 1.72%) once that row was renewed, ``qlb_engine_1500`` SIGNOFF PASS (27 checks) and ``qlb_slice_1500`` SIGNOFF PASS (31 checks, 199.0 mW, setup +25.3 ps, hold +14.5 ps, drop 1.76%). Excerpts in ``excerpts/*_1_4_*.txt``.
+* CI: a clean clone of commit ef42b52 with an empty HOME passed all 49 steps of ``.ci/run`` in 2,232 s.

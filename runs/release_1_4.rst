@@ -187,10 +187,10 @@ After ``signoff run -j 4 signoff/qlb_slice_lp_bist.toml --only exceptions --reco
 
 It gave 175.8 mW on the BIST run and a drop of 1.61% on VDD and 1.72% on VSS (12.1 mV, release 1.3: 1.75% and 1.73%), with the setup and hold slack of the workload configuration, +32.2 ps and +13.8 ps.
 
-Not checked
------------
+Not checked, and CI
+-------------------
 
 * DRC ran on 125 of each slice's 625 windows, those that each sign-off run drew. The other 500 windows of each layout are unchecked.
 * The release bars leave the BIST status bench out of coverage and mutants, and the bench check runs only the locked bench. The BIST status bench ran in ``make bench-lp``, ``make bench-1500`` and its own targets, outside these sign-off runs.
 * The sign-off ran in a clone that was brought forward from 40f7626 to 92d97cc between the configurations, not as one uninterrupted run from a clean checkout. No layout stage ran after the layouts of bf11380.
-* CI has not yet run on the commits of release 1.4.
+* CI: a clean clone of commit ef42b52 with an empty HOME passed all 49 steps of ``.ci/run`` in 2,232 s on this machine, with nothing else running. That includes the release 1.4 layouts against their checksums, the BIST status bench before and after the fixes, and the proofs with ``m27_tap_bypass_fixed``.

@@ -183,7 +183,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: a clean build and `make ci`, which runs in groups side by side the stamp cases, the benches, coverage and mutants of the release, the patched copy, the 1.50 GHz grade and the low-power revision, the BIST status bench on both fixed slices and on the sources without each fix, their lock-step simulations and mutant proofs, synthesis and layout of every level with the checksums of releases 1.0, 1.1 and 1.4, flow slack, early sign-off, floorplan check, cells, equivalence of every layout's netlist, the own checks and their failure cases, and, at a lower priority, the sign-off prerequisites of every configuration with a short list of checks, each in a copy of the tree with an empty build folder. CI's run of the landing of release 1.3 (commit f1abcc5), on a clean checkout with an empty HOME, passed in 4,676 s (78 minutes); the CI time of release 1.4's commits is not yet measured. Earlier: 5,402 s for commit ee7afaf |
+| `.ci/run` | the test command: a clean build and `make ci`, which runs in groups side by side the stamp cases, the benches, coverage and mutants of the release, the patched copy, the 1.50 GHz grade and the low-power revision, the BIST status bench on both fixed slices and on the sources without each fix, their lock-step simulations and mutant proofs, synthesis and layout of every level with the checksums of releases 1.0, 1.1 and 1.4, flow slack, early sign-off, floorplan check, cells, equivalence of every layout's netlist, the own checks and their failure cases, and, at a lower priority, the sign-off prerequisites of every configuration with a short list of checks, each in a copy of the tree with an empty build folder. A clean clone of commit ef42b52 here, with an empty HOME and no other job on the machine, passed all 49 steps of `.ci/run` in 2,232 s (37 minutes). CI's run of the landing of release 1.3 (commit f1abcc5) passed in 4,676 s |
 | `make synth layout` | synthesis and every layout stage of both levels of release 1.0, each rerun only when its inputs' content changes |
 | `make eco1` | checks the 1.0 layout against the release run's checksums (`eco/release_1_0.sha256`), synthesizes the patched RTL, computes the patch and runs the ECO stage and its finish into `build/eco1/` |
 | `make bench-eco1`, `make mutant-proofs-eco1` | the bench, coverage and mutants, and the mutant proofs, on the patched copy of the sources (`make eco1-sources` writes it from `eco/*.patch`) |
